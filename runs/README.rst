@@ -40,6 +40,9 @@ partition, signals to M5   placement        -0.3          0         -6.7        
 partition, signals to M5   clock tree       -6.7          -0.02     -7.5                 54,702     r09
 partition, signals to M5   global route     -13.4         -0.01     -8.0                 55,458     r09
 partition, signals to M5   routed, final    +7.9          0         -7.8      0 DRC      55,458     r09
+top, routed views          placement        -80.7         -1.46     -9.9                 50,621     r10
+top, routed views          clock tree       -203.8        -146.50   -167.1               57,586     r10
+top, routed views          global route     -413.3        -214.41   -216.3    6,779      57,586     r10
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
