@@ -34,26 +34,86 @@ port, which the functional modes time with 10% of the cycle outside::
 With the routed views the tree stage legalised: the latency balancer
 inserted 214 delay buffers, against 2,709 on the placed views, and every cell
 found a site. Hold repair stopped at its limit of 5% more cells (2,743
-buffers, RSZ-0060) with 18,143 endpoints short at the start. The register
-latency at SS again spreads from 333 to 919 ps (604 to 919 ps in r08), and
-the enable of a clock gate is checked at its CLK pin 355 ps into the tree
-while the register that sets it is clocked at 874 ps::
+buffers, RSZ-0060) with 18,143 endpoints short at the start.
 
-    873.91 source latency u_row_centre.g_port[0].u_rl_buffer.write_slot[1]_reg/CLK ^
-   -355.52 target latency u_row_centre.g_port[0].u_rl_buffer.g_entry[1].u_clock_gate.u_icg/CLK ^
-    533.16 setup skew
+The stage's own skew report gives register latencies from 333 to 919 ps,
+but it takes the early end from the FF corner and the late end from SS. The
+same tree, built again from this placement in a scratch session and read
+before repair at SS alone, is better balanced than that suggests:
 
-The worst setup path after the tree is the clamp register again, now into
-the handle-return buffer of the centre row merge, with 866 ps of data path
-(the clamp enable fans out to four partitions' outputs across the die) and
-the launching register 194 ps later in the tree than the capturing one::
+============================== ======== ======== ======== ======== ========
+Clock pins at SS (ps)          min      p10      median   p90      max
+============================== ======== ======== ======== ======== ========
+clk registers (16,016)         743      836      881      925      963
+clock gates, CLK (177)         577               765               837
+============================== ======== ======== ======== ======== ========
+
+Before repair that tree misses setup by 207.6 ps (3,324 endpoints) and hold
+by 194.2 ps (11,131 endpoints). Sorted by where they end:
+
+========================================= ========= ==========
+Endpoints (before repair)                 Count     Worst (ps)
+========================================= ========= ==========
+setup, row merge port buffers, north      1,795     -153.2
+setup, row merge port buffers, centre     1,037     -207.6
+setup, egress                             241       -152.6
+setup, all others                         251       -206.3
+hold, scan inputs of the row merges and   7,215     -142.2
+of the final merge's row buffers
+hold, data inputs of the final merge's    1,630     -92.4
+row buffers
+hold, all others (596 more scan inputs)   2,286     -135.3
+========================================= ========= ==========
+
+The setup misses of the row merges start at one register: the clamp
+enable (``u_regs.clamp_reg``, in the top block area) drives the clamps of
+partitions 4 to 7 across the die, and their outputs go on into the row
+merges, 866 ps of data path on the worst one, with the launching register
+193 ps later in the tree than the capturing one::
 
    Startpoint: u_regs.clamp_reg
    Endpoint: u_row_centre.g_port[2].u_dp_buffer.occupied[7]_reg
      u_regs.clamp_reg/CLK                                    936.6
-     u_clamp7.g_bit[28].u_gate/Y (AND2x4_ASAP7_75t_SL)      1305.6
-     data arrival time                                      1802.6
-                                       -203.8   slack (VIOLATED)
+     u_clamp7.g_bit[28].u_gate/Y (AND2x4_ASAP7_75t_SL)      1307.9
+     data arrival time                                      1806.5
+                                       -207.6   slack (VIOLATED)
+
+No tree mends that path: it needs a clamp register near each clamp, or a
+two-cycle path from the clamp register with the testbench showing that the
+clamped outputs are idle whenever the clamp changes. Most hold misses are
+scan inputs: the chains were stitched by location alone, so neighbours
+often sit on different clock gates' branches, which differ by up to
+200 ps.
+
+Scan chains by clock branch
+---------------------------
+
+The top's two clk chains were stitched by location alone, in bands of
+sixteen rows. The stitching now keeps the flops behind one clock gate
+together, and the free flops of one band, and enters each such branch where
+the serpentine first meets one of its flops: 15,911 flops in 240 branch
+runs, so a chain changes branch 239 times. The top was run again with that
+change from the same grid database, in a scratch build on four threads,
+through its tree stage:
+
+======================== =============== ===============
+Stage, SS                by location     by branch
+======================== =============== ===============
+global placement WNS     -170.4 ps       -136.7 ps
+placement WNS / TNS      -80.7 / -1.46   -21.9 / -0.13
+hold endpoints at the    18,143          4,411
+start of hold repair
+tree, after repair: WNS  -203.8 ps       -151.7 ps
+TNS                      -146.50 ns      -13.63 ns
+hold                     -167.1 ps       -87.6 ps
+instances                57,586          57,666
+======================== =============== ===============
+
+Hold repair stopped at its 5% limit in both (2,743 and 2,748 buffers), but
+it started from a quarter of the misses. The placement moved as well, since
+the chain's wires now pull the flops of one branch together; how much of the
+gain comes from that was not separated. The flow carries the new stitching from here on; the routed top of
+this record was built before it.
 
 Global route
 ------------
@@ -95,3 +155,27 @@ other                            33         56
 The keep-out still carries two fifths of it: the router moves most, but not
 all, wires around it within ten rounds. The spine and the centre channel,
 which carry the bus and the release streams, are the next.
+
+Partition hold ECO, trial
+-------------------------
+
+The partition's only open timing item is hold: -8.8 ps at SS, -9.7 ps at TT
+and -9.3 ps at FF in sign-off, on 16, 9 and 32 endpoints (r09). Its ECO stage
+swaps threshold flavours only, since the rerouting ECO of r06 let every cell
+move and its router's first pass stood at over a million markers. A trial
+outside the flow (a scratch copy of ``8_eco.odb``) inserted hold buffers with
+every existing cell locked, so that only the new cells were placed, destroyed
+the wires of the nets whose pins changed, and routed them again:
+
+* sign-off's SPEF read into OpenROAD gave the same worst hold as the flow's
+  own extraction (-7.8 ps at SS and FF; the flow does not time TT);
+* with a 15 ps margin the resizer found 1,840 endpoints under it and inserted
+  1,691 buffers, so 3,379 nets were routed again;
+* the router's first pass kept to the existing wiring: 2,540 markers at 90%
+  of the die after 41 minutes on four threads, against 1,036,205 at 70% in
+  r06. The trial was stopped there, before the pass ended, to give its
+  18.7 GB of memory to the top's detailed route.
+
+A margin of a few ps over sign-off's worst (about 3 ps) would touch a few
+dozen endpoints instead; that run, and the ECO stage that would carry it,
+are still to come.
