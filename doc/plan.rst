@@ -735,5 +735,9 @@ Chains      Registers            Notes
 =========== ==================== ===================================
 
 The top chains are stitched on the netlist, and ``scan_out`` is tied to 0
-for them in the RTL. Shift runs at 100 MHz on both clocks. Chain lengths
+for them in the RTL. Within a top chain the flops behind one clock gate
+follow each other, as do the free flops of one band of rows, so that
+neighbours share a clock branch and a chain changes branch once for each
+branch; each next branch is the one that starts or ends nearest to where
+the chain stands. Shift runs at 100 MHz on both clocks. Chain lengths
 come from the scan insertion of each level.

@@ -90,30 +90,49 @@ Scan chains by clock branch
 
 The top's two clk chains were stitched by location alone, in bands of
 sixteen rows. The stitching now keeps the flops behind one clock gate
-together, and the free flops of one band, and enters each such branch where
-the serpentine first meets one of its flops: 15,911 flops in 240 branch
-runs, so a chain changes branch 239 times. The top was run again with that
-change from the same grid database, in a scratch build on four threads,
-through its tree stage:
+together, and the free flops of one band: 15,911 flops in 240 branch runs,
+so a chain changes branch 239 times. Two orders of the branches were tried,
+each in a scratch build from the same grid database on four threads,
+through the global route: each branch entered where the serpentine first
+meets one of its flops, and each next branch the one whose first or last
+flop lies nearest to where the chain stands (read backwards if its last
+flop is the nearer):
 
-======================== =============== ===============
-Stage, SS                by location     by branch
-======================== =============== ===============
-global placement WNS     -170.4 ps       -136.7 ps
-placement WNS / TNS      -80.7 / -1.46   -21.9 / -0.13
-hold endpoints at the    18,143          4,411
-start of hold repair
-tree, after repair: WNS  -203.8 ps       -151.7 ps
-TNS                      -146.50 ns      -13.63 ns
-hold                     -167.1 ps       -87.6 ps
-instances                57,586          57,666
-======================== =============== ===============
+========================== ============= ============= =============
+At SS                      by location   by branch,    by branch,
+                                         entry order   nearest next
+========================== ============= ============= =============
+global placement WNS (ps)  -170.4        -136.7        -115.2
+placement WNS (ps)         -80.7         -21.9         -54.1
+placement TNS (ns)         -1.46         -0.13         -0.45
+hold misses at the start   18,143        4,411         6,246
+of hold repair
+tree, after repair: WNS    -203.8        -151.7        -150.2
+TNS (ns)                   -146.50       -13.63        -24.22
+hold (ps)                  -167.1        -87.6         -110.3
+global route estimate: WNS -413.3        -309.5        -309.7
+TNS (ns)                   -214.41       -62.66        -60.22
+hold (ps)                  -216.3        -142.8        -130.1
+global route overflow      6,779         10,986        9,724
+scan input wire (HPWL,     85,277        111,495       106,874
+database units)
+========================== ============= ============= =============
 
-Hold repair stopped at its 5% limit in both (2,743 and 2,748 buffers), but
-it started from a quarter of the misses. The placement moved as well, since
-the chain's wires now pull the flops of one branch together; how much of the
-gain comes from that was not separated. The flow carries the new stitching from here on; the routed top of
-this record was built before it.
+Hold repair stopped at its 5% limit in all three (2,743 to 2,748 buffers),
+but from a quarter to a third of the misses. The placement moved as well,
+since the chain's wires pull the flops of one branch together; how much of
+the gain comes from that was not separated. The price is scan wire (25%
+more) and overflow (9,724 against 6,779; more of it over the partitions and
+in the spine). The flow now stitches by branch in the nearest-next order;
+the routed top of this record was built before that.
+
+The floorplan check, run on the placed top, then failed on the chains of
+partitions 4 and 5 (``chain 8 ends after u_part4 without reaching a
+scan_out port``, and 9 to 11), on the old stitching as well: timing repair
+had swapped the inputs of their clamp gates, so that each chain entered its
+gate on B, and the check followed it on A only. It now follows the chain
+into either input of the partition's own clamp gate, and passes on both
+placed databases.
 
 Global route
 ------------
@@ -155,6 +174,75 @@ other                            33         56
 The keep-out still carries two fifths of it: the router moves most, but not
 all, wires around it within ten rounds. The spine and the centre channel,
 which carry the bus and the release streams, are the next.
+
+The congestion map (the same route run again for the picture, which shows
+the partitions dark since M2 to M5 are blocked over them):
+
+.. image:: img/pollux_rob_r10_congestion.png
+
+Detailed route
+--------------
+
+The top's detailed route was first held to three passes. Its first pass
+took 72 minutes at eight threads (after 10 minutes of pin access) and left
+47,799 markers; the second had done a fifth of the die after 17 minutes at
+42,028, so three passes would have ended too late for the GDS and sign-off
+to follow in the same working window, and the run was stopped:
+
+=============== ====== ====== ====== ====== ====== ====== ======
+Markers, pass 1 M2     M3     M4     M5     M6     M7     cuts
+=============== ====== ====== ====== ====== ====== ====== ======
+short           4,626  2,084  1,680  487    876    157    624
+end of line     8,642  2,256  4,274  927    939    169
+spacing         927    1,761  500    287    1,118  40     2,156
+recheck         5,879  4,908  1,619  594    118    7
+=============== ====== ====== ====== ====== ====== ====== ======
+
+(end of line adds the EOL and eolKeepOut classes; cuts are the via layers,
+spacing and shorts; M1 held 96 spacing and 48 recheck markers.)
+
+The run was started again to stop after its first pass
+(``-droute_end_iter 1``). It repeated the first pass exactly (47,799
+markers), but the router reads that number as the last pass to run, not as
+a count, and went on into a second pass, which had not ended when this
+record was written. The top therefore has no routed database or GDS yet.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/rob_partition.toml`` whole, seven jobs, on the routed
+partition of r09 (2 h 20 min):
+
+=========== ======= ===================================================
+Check       Result  Note
+=========== ======= ===================================================
+rtl         fail    1,721 of 8,798 registers' next states and the four
+                    banks' write enables differ from the RTL; 225
+                    registers of the RTL and 195 of the netlist find no
+                    partner, and every difference comes through them
+slack       open    setup +6.4 ps; hold -8.8 ps at SS, -9.7 ps at TT,
+                    -9.3 ps at FF (16, 9 and 32 endpoints)
+ir          open    VSS 1.36% against 0.6%, worst at delaybuf_1_clk
+                    (45.4, 24.8 um); VDD passes
+mutants     pass    46.7% of all and 40.0% of control mutants killed by
+                    the partition's own bench alone
+drc         pass    28,664 markers in 12 rules that stock blocks break
+                    too, on 40 of 200 windows
+record      pass    figures within 2% of ``runs/signoff.csv``
+=========== ======= ===================================================
+
+Lock, design, size, structure, placement, grid, parasitics, electrical,
+corners, lvs, equiv, exceptions, constrained, clocks, sdc, bench, crossings,
+routing, macros, gatesim, coverage and power pass as well. The ``rtl``
+check had failed in the run of r09 too; that record took its failure for
+its open item, whose row was then removed, and the row is back. The rtl
+check's points file shows bits that synthesis merged or dropped
+(``u_banks.pending_psn[3:0]``) and registers named after a net of the
+partition level without their module (``return_event[0]_reg``) among the
+registers without a partner; which of them breaks the proof is not yet
+found. The drop on VSS is three times what OpenROAD's own analysis of the
+placed partition read for this grid (0.41%, r08); the cause is not yet
+found either.
 
 Partition hold ECO, trial
 -------------------------

@@ -79,6 +79,8 @@ proc output_net {inst} {
 }
 
 # chain elements fed by a net, through repeaters and the given clamp instance
+# Timing repair swaps the inputs of a clamp gate, so the chain may enter it on either input (on the
+# placed top of r10 it entered the gates of partitions 4 and 5 on B).
 proc chain_loads {net clamp} {
   set found {}
   set pending [list $net]
@@ -104,7 +106,7 @@ proc chain_loads {net clamp} {
         }
       } elseif {$pin eq "SI" && [string match SDF* [$master getName]]} {
         lappend found [list flop $inst]
-      } elseif {[is_repeater [$master getName]] || ($clamp ne "" && $pin eq "A" && [string match $clamp.* [$inst getName]])} {
+      } elseif {[is_repeater [$master getName]] || ($clamp ne "" && [string match $clamp.* [$inst getName]])} {
         set next [output_net $inst]
         if {$next ne "NULL"} {
           lappend pending $next

@@ -14,11 +14,11 @@ set hold_margin 10
 # detailed routing
 # The kit has no antenna diode, so repair_antennas can add nothing, and each antenna round would be
 # another pass of the router over the whole top. What remains is reported by the antenna check.
-# The router stops after its first pass. That pass took 72 minutes on the top at eight threads and
-# left 47,799 markers, and the second had done a fifth of the die after 17 minutes (runs/r10): the
-# global route still ends with overflow, which no pass mends, so the routed database, its GDS and
-# sign-off come in one working window, and what the pass leaves is counted by sign-off's drc and
-# routing checks.
+# The router stops after its second pass: the number is the last pass, counted from 0. The first
+# pass took 72 minutes on the top at eight threads and left 47,799 markers, and the second ran at
+# about the same pace (runs/r10): the global route still ends with overflow, which no pass mends, so the routed
+# database, its GDS and sign-off come in one working window, and what the passes leave is counted
+# by sign-off's drc and routing checks.
 set route_end_iteration 1
 set antenna_rounds 0
 

@@ -17,21 +17,26 @@ outline that the plan derives from it. The partition is routed to GDS with
 the flow at `HEAD`, which routes its signals on M1 to M5 and leaves M6
 between its supply straps to the top (runs/r09); its open items are in
 `signoff/pending`.
-The top is not routed. Its channels alone held too few tracks for its
-trunks (a total overflow of 306,093 at the global route, runs/r08). With M6
-open over the partitions, the same tree routed globally to an overflow of
-40,254 (runs/r09), most of it on wires that cross the keep-out, so the top
-still has no routed database, GDS or whole sign-off run.
+The top is not routed yet. Built on the routed partition's views, its tree
+now legalises and ten congestion rounds bring its global route to an
+overflow of 6,779 (runs/r10, from 306,093 in r08 and 40,254 in r09), but its
+first detailed route, held to its first passes, had not ended when these
+figures were written, so the top still has no routed database, GDS or whole
+sign-off run.
 
 ## Targets and results
 
 Figures are from the runs recorded in `runs/`, on the RTL of commit `e1dfc89`:
 the routed partition of r09 from the flow of commit `f5ba24c` (its synthesis,
-floorplan and grid from that of `9ae9bfe`, r08), the earlier routed partition
+floorplan and grid from that of `9ae9bfe`, r08) and its whole sign-off run
+on that database (r10), the earlier routed partition
 from the flow of commit `224e486` (r04, r06), the top's placement of r09 from
 the flow of commit `252544d`, its tree and global route of r07 and r08 from
 those of commits `c086410` and `c506290`, the global routes of that tree with
-M6 open from the abstract of commit `7fda8f7` (r09), and the bench, coverage
+M6 open from the abstract of commit `7fda8f7` (r09), the top's placement,
+tree and global route on the routed partition's views (r10) from the flow of
+commit `1764f0e`, and the scan stitching study of r10 from scratch builds of
+that flow with the stitching that the flow now carries, and the bench, coverage
 and mutant figures from the testbench of commit `3dc4101` (top mutants and
 coverage from that of `a18b028`). Timing is at SS (0.63 V, 100 C) with 5% derates, 25 ps setup
 uncertainty and 8 ps hold uncertainty; hold is also judged at FF. The SRAMs
@@ -43,9 +48,9 @@ have a typical view only, so timing through them is an estimate.
 | latency of an in-order descriptor | at most 20 cycles | 17 | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
 | partition setup at placement | WNS within 5% of 833 ps | -0.3 ps | runs/r09 |
-| top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the frozen die (-136.8 ps in r07, before the flop map and the new partition views) | runs/r09 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | setup met in sign-off (+7.9 ps with OpenROAD's extraction); hold -8.8 ps at SS and -9.3 ps at FF in sign-off, on 16 and 32 endpoints | runs/r09, sign-off |
-| top setup and hold after the clock tree | 0 at SS and FF | setup -250.5 ps, hold -266.8 ps (register clock latency from 370 to 912 ps) | runs/r07 |
+| top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -21.9 ps and -54.1 ps with the scan chains stitched by clock branch (r10 study) | runs/r09, r10 |
+| partition setup and hold, routed and extracted | 0 at SS and FF | setup met in sign-off (+6.4 ps); hold -8.8 ps at SS, -9.7 ps at TT and -9.3 ps at FF, on 16, 9 and 32 endpoints | runs/r09, sign-off (r10) |
+| top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -150.2 ps and -110.3 ps with the chains stitched by clock branch as the flow now does (r10 study); the worst setup paths start at the clamp enable | runs/r10 |
 | partition size | about 24,000 instances | 46,466 cells at synthesis, 55,458 routed without fill | runs/r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.9% placed, 58.0% routed | runs/r09 |
@@ -54,8 +59,9 @@ have a typical view only, so timing through them is an estimate.
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 15 of 20 (bench of `a18b028`); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition) | partition 1.21% on VDD and 1.41% on VSS (sign-off, r06); with the grid at `HEAD`, 0.37% and 0.41% in OpenROAD's analysis of the placed partition (r08); top not judged | sign-off, runs/r08 |
-| top routing, DRC, LVS | clean | not routed: global route overflow 306,093 on the trunks alone (r08), 40,254 with M6 open over the partitions, on the tree of r08 (r09) | runs/r08, r09 |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition) | partition: VDD within its share, VSS 1.36% (sign-off of the routed partition of r09; 0.41% in OpenROAD's analysis of the placed partition, r08); top not judged | sign-off (r10) |
+| partition against its RTL | every register's next state | fails: 1,721 of 8,798 registers differ, through 225 registers of the RTL and 195 of the netlist without a partner | sign-off `rtl` (r10) |
+| top routing, DRC, LVS | clean | not routed: global route overflow 306,093 on the trunks alone (r08), 40,254 with M6 open over the partitions (r09), 6,779 after ten congestion rounds on the routed partition's views (r10); the first detailed pass left 47,799 markers | runs/r08, r09, r10 |
 
 ## Status
 
@@ -66,7 +72,7 @@ Closed:
   reference model and testbench (`doc/verification.rst`), the RTL of every
   unit, the constraints of every mode and the flow of both levels from
   synthesis to GDS are in place; the partition has run through all of it,
-  the top through its global route.
+  the top through its global route and into its detailed route.
 - All twelve bench runs pass on the RTL at both levels (21.8 s together).
   Mutants pass at the top (26 of 30, 15 of 20 in control logic) and at the
   partition with the top's runs as an extra bench (26 of 30, 18 of 20), and
@@ -79,14 +85,19 @@ Closed:
   an ECO stage that swaps cells between threshold flavours on the routed
   database (setup from -49.2 to -5.6 ps with no wire moved), fill,
   extraction and GDS. Its views are written one corner a session without a
-  driving cell on the clock. In its whole sign-off run after the ECO (r06), lock,
-  design, size, structure, placement, grid, lvs, routing, parasitics,
-  corners, equiv, gatesim, bench, coverage, crossings, macros, power, clocks,
-  sdc, constrained and exceptions pass. drc finds nothing outside the rules
-  that stock blocks break too; the run failed it only on the open item that
-  it still carried for drc, which is now removed.
-- The top meets its placement target on the frozen die: WNS -40.3 ps at SS
-  against -41.7 ps (runs/r09, 50,621 instances).
+  driving cell on the clock. Its whole sign-off run on the routed partition
+  of r09 (runs/r10) passes lock, design, size, structure, placement, grid,
+  parasitics, electrical, corners, lvs, equiv, exceptions, constrained,
+  clocks, sdc, bench, crossings, routing, macros, drc (nothing outside the
+  rules that stock blocks break too), gatesim, coverage, power, mutants and
+  record; it fails rtl and leaves slack and ir open (below).
+- The top met its placement target on the views of the placed partition:
+  WNS -40.3 ps at SS against -41.7 ps (runs/r09). On the routed partition's
+  views, which give the partition outputs their clock latency, the same flow
+  placed it at -80.7 ps (runs/r10).
+- The top's tree now legalises on the routed partition's views (214 delay
+  buffers, against 2,709 on the placed partition's views), and its global
+  route ends at 6,779 overflow (runs/r10).
 - The UPF is read in the top's grid stage: its domains drive the supply
   connections, and its isolation rule is held to the clamps (`make upf-bad`
   shows a failing copy).
@@ -100,39 +111,41 @@ Closed:
 
 Open (each has a row in `signoff/pending`):
 
-- The top has no routed database, GDS or whole sign-off run. Its trunks
-  alone held too few tracks (a total overflow of 306,093, runs/r08). The
-  partitions now route their signals on M1 to M5 and leave M6 between their
-  supply straps to the top, and on the tree of r08 three congestion rounds
-  then ended at 40,254, most of it on tile edges over the keep-out, where
-  wires between the west and the top block area cross at every height
-  (runs/r09). Emptying the strip between partition 2 and the keep-out did
-  not change that (39,744), and a placement that blocked the strip could not
-  be legalised, so it was taken out again. The top's flow now takes ten
-  congestion rounds and a full detailed route. Its run from the floorplan on
-  views written from the placed partition, which carry no clock insertion
-  delay, stopped in the tree stage: 2,709 delay buffers for the partition
-  clock pins left 388 cells without a site (DPL-0036). The next run builds
-  the top on the routed partition's views. Flat timing, the IR analysis (also with `VDD_SW` off,
-  `signoff/pollux_rob_sw_off.toml`) and the routed-netlist runs of the own
-  simulations at the top wait for it.
-- The top's clock tree misses setup by 250.5 ps and hold by 266.8 ps at SS
-  after the tree (r07). The spread is between the branches of the 177 clock
-  gates (616 to 858 ps), not within them. A tree with tighter macro
-  clusters, ICGx3 gates and early branches padded with buffer chains cut it
-  to -204 ps and -160 ps before repair (r08), and was not carried further; a
-  path of about 970 ps of logic in the egress is left for the RTL.
-- The partition is routed to GDS with the flow at `HEAD` (runs/r09): setup
-  +7.9 ps and hold -7.8 ps on OpenROAD's extraction, no router marker, no
-  antenna violation. Its whole sign-off run had passed every check that had
-  ended when this was written except slack, where hold misses by 8.8 ps at
-  SS and 9.3 ps at FF on a scan chain's first flop and on input port flops
-  (the flow's hold repair stops within its 10 ps margin). The `rtl` and
-  electrical checks now pass, and so do drc, gatesim and coverage. ir, power
-  and mutants had not ended, so the run has no verdict yet and `runs/signoff.csv` still
-  holds the figures of r06; the static IR drop stands at 1.21% on VDD and
-  1.41% on VSS from r06, and 0.37% and 0.41% in OpenROAD's analysis of the
-  placed partition with the present grid (r08).
+- The top has no routed database, GDS or whole sign-off run. Its global
+  route on the routed partition's views ends at a total overflow of 6,779
+  after ten congestion rounds (runs/r10; 40,254 in r09, 306,093 in r08), two
+  fifths of it on wires across the keep-out and most of the rest in the
+  spine, the centre channel and over the partitions. Its detailed route
+  left 47,799 markers after its first pass (72 minutes at eight threads),
+  and the run that was to stop after that pass went on into a second, which
+  had not ended when these figures were written. Flat timing, the IR
+  analysis (also with `VDD_SW` off, `signoff/pollux_rob_sw_off.toml`) and
+  the routed-netlist runs of the own simulations at the top wait for it.
+- The top misses timing after its tree: setup -203.8 ps and hold -167.1 ps
+  at SS after repair (runs/r10). Read at SS alone, the stock tree is better
+  balanced than the stage's report (which mixes corners) shows: registers
+  from 743 to 963 ps, 90% within 836 to 925 ps. The worst setup paths start
+  at the clamp enable, which drives the clamps of partitions 4 to 7 across
+  the die (866 ps of data path), so they need a clamp register near each
+  clamp or a proved two-cycle path. Most hold misses were scan neighbours on
+  different clock branches: the top's chains are now stitched one clock
+  branch after another, which in a scratch run took the misses before hold
+  repair from 18,143 to 6,246, the results after repair to -150.2 ps and
+  -110.3 ps, and the global route's estimates from -413.3 and -216.3 ps to
+  -309.7 and -130.1 ps, for 25% more scan wire and an overflow of 9,724
+  against 6,779 (runs/r10); the routed top of r10 was built before it.
+- The partition's whole sign-off run (runs/r10) fails `rtl`: 1,721 of
+  8,798 registers' next states differ from the RTL, all through 225
+  registers of the RTL and 195 of the netlist that find no partner; the
+  cause is not yet found. Hold misses by 8.8 ps at SS, 9.7 ps at TT and
+  9.3 ps at FF on a scan chain's first flop and on input port flops (the
+  flow's hold repair works to 10 ps on OpenROAD's extraction, which read
+  -7.8 ps); a rerouting hold ECO with only the new cells placed was tried
+  and stopped (runs/r10). The static drop on VSS is 1.36% against the 0.6%
+  share (VDD passes), although OpenROAD's analysis of the placed partition
+  read 0.41% for this grid. The run's figures lie within 2% of
+  `runs/signoff.csv` (its record check passes), which therefore keeps the
+  figures of r06.
 - Both levels are far above their size estimates (runs/r01). `WINDOW` stays
   at 16: no accepted depth brings the partition near its estimate.
 - The partition's mutants pass only with the top's other runs as an extra
