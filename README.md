@@ -77,7 +77,7 @@ Closed:
   Mutants pass at the top (26 of 30, 15 of 20 in control logic) and at the
   partition with the top's runs as an extra bench (26 of 30, 18 of 20), and
   coverage passes; the top's mutants and coverage run in `make ci`, which
-  passed at the last landing in 77 minutes.
+  passed at the last landing in 73 minutes.
 - The RTL is frozen at commit `e1dfc89`, and the plan derives the outline
   from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x 328.32
   um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
@@ -152,7 +152,7 @@ Open (each has a row in `signoff/pending`):
   bench, which does not count at a release; its own bench gives the workload
   run alone (14 of 30), since gatesim repeats every run on eight copies of
   the partition netlist.
-- `make ci` took 87 minutes (5,190 s) at the last landing (`f9e07d0`), with
+- `make ci` took 73 minutes (4,356 s) at the last landing (`6252f5c`), with
   its parts side by side (`make -j5 ci`), against the 20-minute aim: the two
   bench levels, coverage and the mutant check each build the design in
   Verilator, and the mutant check waits for the top's bench.
