@@ -43,7 +43,8 @@ partition, signals to M5   routed, final    +7.9          0         -7.8      0 
 top, routed views          placement        -80.7         -1.46     -9.9                 50,621     r10
 top, routed views          clock tree       -203.8        -146.50   -167.1               57,586     r10
 top, routed views          global route     -413.3        -214.41   -216.3    6,779      57,586     r10
-top, routed views          detailed, 1 pass                                   47,799 DRC 57,586     r10
+top, routed views          detailed, pass 1                                   47,799 DRC 57,586     r10
+top, routed views          detailed, pass 2                                   14,188 DRC 57,586     r10
 top, chains by branch      placement        -21.9         -0.13     -9.9                 50,589     r10
 top, chains by branch      global route     -309.5        -62.66    -142.8    10,986     57,666     r10
 top, chains nearest next   placement        -54.1         -0.45                          50,643     r10

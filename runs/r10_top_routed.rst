@@ -204,8 +204,10 @@ spacing and shorts; M1 held 96 spacing and 48 recheck markers.)
 The run was started again to stop after its first pass
 (``-droute_end_iter 1``). It repeated the first pass exactly (47,799
 markers), but the router reads that number as the last pass to run, not as
-a count, and went on into a second pass, which had not ended when this
-record was written. The top therefore has no routed database or GDS yet.
+a count, and went on into a second pass, which ended at 14,188 markers after
+about 78 minutes. The routed database was written, but its ECO, fill,
+extraction and GDS stages were not run before this record, so the top has
+no GDS or sign-off run yet.
 
 Partition sign-off
 ------------------

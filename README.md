@@ -18,11 +18,11 @@ the flow at `HEAD`, which routes its signals on M1 to M5 and leaves M6
 between its supply straps to the top (runs/r09); its open items are in
 `signoff/pending`.
 The top is not routed yet. Built on the routed partition's views, its tree
-now legalises and ten congestion rounds bring its global route to an
-overflow of 6,779 (runs/r10, from 306,093 in r08 and 40,254 in r09), but its
-first detailed route, held to its first passes, had not ended when these
-figures were written, so the top still has no routed database, GDS or whole
-sign-off run.
+now legalises, ten congestion rounds bring its global route to an overflow
+of 6,779 (runs/r10, from 306,093 in r08 and 40,254 in r09), and two passes
+of detailed routing left 14,188 router markers (no antenna violation). Its
+ECO, fill, extraction and GDS stages have not been run on that database
+yet, so the top still has no GDS or whole sign-off run.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ have a typical view only, so timing through them is an estimate.
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 15 of 20 (bench of `a18b028`); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08) |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition) | partition: VDD within its share, VSS 1.36% (sign-off of the routed partition of r09; 0.41% in OpenROAD's analysis of the placed partition, r08); top not judged | sign-off (r10) |
 | partition against its RTL | every register's next state | fails: 1,721 of 8,798 registers differ, through 225 registers of the RTL and 195 of the netlist without a partner | sign-off `rtl` (r10) |
-| top routing, DRC, LVS | clean | not routed: global route overflow 306,093 on the trunks alone (r08), 40,254 with M6 open over the partitions (r09), 6,779 after ten congestion rounds on the routed partition's views (r10); the first detailed pass left 47,799 markers | runs/r08, r09, r10 |
+| top routing, DRC, LVS | clean | not clean and no GDS yet: global route overflow 306,093 on the trunks alone (r08), 40,254 with M6 open over the partitions (r09), 6,779 after ten congestion rounds on the routed partition's views (r10); the detailed route left 47,799 markers after its first pass and 14,188 after its second | runs/r08, r09, r10 |
 
 ## Status
 
@@ -111,14 +111,15 @@ Closed:
 
 Open (each has a row in `signoff/pending`):
 
-- The top has no routed database, GDS or whole sign-off run. Its global
+- The top has a detailed route with 14,188 markers, but no GDS or whole
+  sign-off run. Its global
   route on the routed partition's views ends at a total overflow of 6,779
   after ten congestion rounds (runs/r10; 40,254 in r09, 306,093 in r08), two
   fifths of it on wires across the keep-out and most of the rest in the
   spine, the centre channel and over the partitions. Its detailed route
-  left 47,799 markers after its first pass (72 minutes at eight threads),
-  and the run that was to stop after that pass went on into a second, which
-  had not ended when these figures were written. Flat timing, the IR
+  left 47,799 markers after its first pass (72 minutes at eight threads)
+  and 14,188 after its second; its ECO, fill, extraction and GDS stages have
+  not been run on it yet. Flat timing, the IR
   analysis (also with `VDD_SW` off, `signoff/pollux_rob_sw_off.toml`) and
   the routed-netlist runs of the own simulations at the top wait for it.
 - The top misses timing after its tree: setup -203.8 ps and hold -167.1 ps
