@@ -35,7 +35,7 @@ the flow of commit `252544d`, its tree and global route of r07 and r08 from
 those of commits `c086410` and `c506290`, the global routes of that tree with
 M6 open from the abstract of commit `7fda8f7` (r09), the top's placement,
 tree and global route on the routed partition's views (r10) from the flow of
-commit `1764f0e`, and the scan stitching study of r10 from scratch builds of
+commit `1764f0e` and its detailed route from that of `674dd81`, and the scan stitching study of r10 from scratch builds of
 that flow with the stitching that the flow now carries, and the bench, coverage
 and mutant figures from the testbench of commit `3dc4101` (top mutants and
 coverage from that of `a18b028`). Timing is at SS (0.63 V, 100 C) with 5% derates, 25 ps setup
