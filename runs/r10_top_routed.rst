@@ -209,6 +209,16 @@ about 78 minutes. The routed database was written, but its ECO, fill,
 extraction and GDS stages were not run before this record, so the top has
 no GDS or sign-off run yet.
 
+The top at its global route (cells, partitions, keep-out and unit regions)
+and after the second pass of its detailed route (signal wiring; M6 runs east
+to west over the partitions, M7 north to south, and the keep-out stays
+empty):
+
+.. image:: img/pollux_rob_r10_7_route_global.png
+
+.. image:: img/pollux_rob_r10_8_route.png
+
+
 Partition sign-off
 ------------------
 
