@@ -76,6 +76,8 @@ module pollux_rob_tb;
   // run settings
   real period_ns;
   string test_name;
+  event test_start;
+  bit test_done;
   string case_path;
   int seed;
   bit minimum_frames;
@@ -1883,25 +1885,8 @@ module pollux_rob_tb;
     wait_init_done();
     if (test_name != "apb" && test_name != "power")
       power_up("start");
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "random": test_random();
-      "burst": test_burst();
-      "backpressure": run_case("tests/cases/backpressure.hex");
-      "resets": test_resets();
-      "power": test_power();
-      "tables": test_tables();
-      "overrun": run_case("tests/cases/overrun.hex");
-      "murphi": run_case("tests/cases/murphi.hex");
-      "apb": test_apb();
-      "case": begin
-        if (!$value$plusargs("case=%s", case_path))
-          fail("+test=case needs +case=FILE");
-        run_case(case_path);
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    -> test_start;
+    wait (test_done);
     wait_drain(2000, "end of run");
     wait_cycles(20);
     if (errors == 0)
@@ -1909,6 +1894,117 @@ module pollux_rob_tb;
     else
       $display("BENCH FAIL %0d errors", errors);
     $finish;
+  end
+
+  // test processes
+  // Each test runs in a process of its own, so that the simulator compiles the
+  // inlined tasks of each test as a function of its own rather than as one
+  // function of the whole bench.
+  initial begin : workload_process
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : latency_process
+    @(test_start);
+    if (test_name == "latency") begin
+      test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : random_process
+    @(test_start);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : burst_process
+    @(test_start);
+    if (test_name == "burst") begin
+      test_burst();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : backpressure_process
+    @(test_start);
+    if (test_name == "backpressure") begin
+      run_case("tests/cases/backpressure.hex");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : resets_process
+    @(test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : power_process
+    @(test_start);
+    if (test_name == "power") begin
+      test_power();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : tables_process
+    @(test_start);
+    if (test_name == "tables") begin
+      test_tables();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : overrun_process
+    @(test_start);
+    if (test_name == "overrun") begin
+      run_case("tests/cases/overrun.hex");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : murphi_process
+    @(test_start);
+    if (test_name == "murphi") begin
+      run_case("tests/cases/murphi.hex");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : apb_process
+    @(test_start);
+    if (test_name == "apb") begin
+      test_apb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : case_process
+    @(test_start);
+    if (test_name == "case") begin
+      if (!$value$plusargs("case=%s", case_path))
+        fail("+test=case needs +case=FILE");
+      run_case(case_path);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : unknown_test_process
+    @(test_start);
+    if (!(test_name inside {"workload", "latency", "random", "burst", "backpressure", "resets", "power",
+                            "tables", "overrun", "murphi", "apb", "case"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
   end
 
 endmodule
