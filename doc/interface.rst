@@ -326,7 +326,8 @@ Power up:
 #. Clear FLUSH and INGRESS_HOLD.
 
 With CLAMP set, every output of partitions 4 to 7 reads 0 at the top, so
-nothing unknown from an unpowered partition reaches the top's logic.
+nothing unknown from an unpowered partition reaches the top's logic. The
+clamps close and open one ``clk`` cycle after the register changes.
 
 The core reset leaves partitions 4 to 7 masked, clamped and in reset
 (POWER_MASK, CLAMP and MASK_EFFECTIVE are 1 and SOFT_RESET is 0xF0), because

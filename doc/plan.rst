@@ -59,7 +59,8 @@ Top units
        handle-return registers
    * - ``rob_clamp``
      - next to the pins of partitions 4 to 7
-     - one AND gate per output bit of partitions 4 to 7
+     - one AND gate per output bit of partitions 4 to 7, and a copy of the
+       clamp register
    * - ``rob_apb``, ``rob_regs``
      - top block area
      - APB slave in ``pclk``, handshake crossing, registers and counters in
@@ -311,7 +312,9 @@ release and handle-return pins in its east part.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit e1dfc89 with ``WINDOW`` = 16. The outline
+The RTL is frozen at commit e1dfc89 with ``WINDOW`` = 16. One change to the
+top followed the freeze: each clamp has its own copy of the clamp register
+(see Power). The partition is unchanged, and so is the outline. The outline
 follows from the placed partition of that RTL, whose cells (scan flops,
 clock gates, taps and the buffers of placement repair) cover 7,138 um2. The
 seven macros cover 3,765 um2. The macro row fixes the width, and the height is
@@ -382,7 +385,12 @@ Both supplies have the same voltage, so no level shifters are needed. The
 library has no isolation cells, so ``rob_clamp`` isolates PD_SW with ordinary
 AND gates on VDD: ``out = in & enable`` for every output bit of partitions 4
 to 7, with ``enable = ~CLAMP | test_mode``. That is 159 outputs per partition
-and 636 gates. The CLAMP register is on VDD. ``test_mode`` opens the clamps
+and 636 gates. The CLAMP register is on VDD. Each clamp reads its own copy of
+CLAMP, a register placed beside its gates, because the one register in the
+block area fed 636 gates across the die and missed the cycle by 250 ps at
+global route (runs/r10). The clamps therefore follow CLAMP one ``clk`` cycle
+late, which the power sequences absorb, since their register writes are many
+cycles apart. ``test_mode`` opens the clamps
 so that the scan chains of partitions 4 to 7 reach their ports. Inputs of
 partitions 4 to 7 are driven from the powered top and need no isolation. The
 UPF declares both domains and the clamp strategy.

@@ -429,6 +429,8 @@ module pollux_rob
   assign scan_out[7:0] = part_scan_out[3:0];
 
   rob_clamp u_clamp4 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .clamp(clamp),
     .test_mode(test_mode),
     .ar_credit_in(part_ar_credit[4]),
@@ -452,6 +454,8 @@ module pollux_rob
   );
 
   rob_clamp u_clamp5 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .clamp(clamp),
     .test_mode(test_mode),
     .ar_credit_in(part_ar_credit[5]),
@@ -475,6 +479,8 @@ module pollux_rob
   );
 
   rob_clamp u_clamp6 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .clamp(clamp),
     .test_mode(test_mode),
     .ar_credit_in(part_ar_credit[6]),
@@ -498,6 +504,8 @@ module pollux_rob
   );
 
   rob_clamp u_clamp7 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .clamp(clamp),
     .test_mode(test_mode),
     .ar_credit_in(part_ar_credit[7]),

@@ -1,6 +1,8 @@
 module rob_clamp
   import rob_pkg::*;
 (
+  input  logic                        clk,
+  input  logic                        rst_n,
   input  logic                        clamp,
   input  logic                        test_mode,
 
@@ -27,12 +29,23 @@ module rob_clamp
 
   localparam int CLAMPED_BITS = 5 + DESC_BITS + HANDLE_BITS + EVENTS + PARTITION_CHAINS;
 
+  logic                    clamp_local;
   logic                    enable;
   logic [CLAMPED_BITS-1:0] switched;
   logic [CLAMPED_BITS-1:0] isolated;
 
+  // A copy of the clamp register sits beside each clamp. One register could not
+  // reach the gates of all four partitions within a cycle, so the clamps act one
+  // cycle after the register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clamp_local <= 1'b1;
+    else
+      clamp_local <= clamp;
+  end
+
   // test_mode keeps the clamps open so that shift reaches the partition chains
-  assign enable = ~clamp | test_mode;
+  assign enable = ~clamp_local | test_mode;
 
   assign switched = {
     ar_credit_in,

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CHAINS = {"rob_partition": 2, "pollux_rob": 19}
 PARTITION_CHAINS = 2
 CLAMPED_CHAINS = range(8, 16)
-CLAMP_REGISTER = r"u_regs\.clamp_reg"
+CLAMP_REGISTER = r"^(u_regs\.clamp|u_clamp[4-7]\.clamp_local)_reg$"
 COMPARED_BITS = 1000
 CLAMP_CHECK_CYCLES = 200
 MAX_FAULT_LINES = 10
@@ -527,9 +527,9 @@ def tb_config(level, module, chain_count, cycles, clamp):
             connections.append(f"  .{name}()")
     lines = [f"{level} dut (", ",\n".join(connections), ");", "", "task hold_clamp();"]
     if clamp:
-        flop_net, hold_net = clamp
-        lines.append(f"  clamp_value = dut.{written(flop_net)};")
-        lines.append(f"  force dut.{written(hold_net)} = clamp_value;")
+        for flop_net, hold_net in clamp:
+            lines.append(f"  clamp_value = dut.{written(flop_net)};")
+            lines.append(f"  force dut.{written(hold_net)} = clamp_value;")
     else:
         lines.append("  clamp_value = 1'bx;")
     lines.append("endtask")
@@ -796,41 +796,46 @@ def main():
             instance = module.instances[name]
             return changes[module.name].get(name, module.text[instance.start:instance.end])
 
-        # The clamp register shifts with its chain, but the clamp logic reads a
-        # copy that the bench holds at the register's reset value.
+        # The clamp registers shift with their chains, but the clamp logic reads
+        # copies that the bench holds at the registers' reset values. A netlist
+        # has either the one register of the block area or a copy at each clamp.
         clamp = None
         if level == "pollux_rob":
             top = modules[level]
-            found = [name for name in top.instances if re.search(CLAMP_REGISTER, name)
-                     and SCAN_FLOP.match(top.instances[name].cell)]
-            if len(found) != 1:
-                raise CheckError(f"{len(found)} scan flops match {CLAMP_REGISTER}, expected one")
-            flop = top.instances[found[0]]
-            flop_net = flop.pins["QN"][0]
-            chain_load = None
-            for chain in chains:
-                if flop.name in chain.successor:
-                    net, chain_load = chain.successor[flop.name]
-            if chain_load is None or net != flop_net:
-                raise CheckError(f"no chain load found on {flop_net}, the output of {flop.name}")
-            hold_net = "clamp_hold"
-            if re.search(r"\b%s\b" % hold_net, top.text):
-                raise CheckError(f"{level} already has a net {hold_net}")
+            found = sorted(name for name in top.instances if re.search(CLAMP_REGISTER, name)
+                           and SCAN_FLOP.match(top.instances[name].cell))
+            if len(found) not in (1, 4):
+                raise CheckError(f"{len(found)} scan flops match {CLAMP_REGISTER}, expected one or four")
             loads, _, _ = design.net_index(top)
-            moved = 0
-            for instance_name, pin, _ in loads.get(flop_net, []):
-                if (instance_name, pin) == chain_load:
-                    continue
-                edited, count = re.subn(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(written(flop_net).strip())),
-                                        lambda match: f".{pin}({hold_net})", statement(top, instance_name))
-                if count != 1:
-                    raise CheckError(f"can't move {instance_name}.{pin} off {flop_net}")
-                changes[level][instance_name] = edited
-                moved += 1
-            declarations[level].append(hold_net)
-            clamp = (flop_net, hold_net)
-            say(f"clamp register {flop.name}: {moved} loads moved to {hold_net}, which the bench holds at "
-                f"the register's reset value; the chain keeps {chain_load[0]}.{chain_load[1]}")
+            clamp = []
+            for index, flop_name in enumerate(found):
+                flop = top.instances[flop_name]
+                flop_net = flop.pins["QN"][0]
+                chain_load = None
+                for chain in chains:
+                    if flop.name in chain.successor:
+                        net, chain_load = chain.successor[flop.name]
+                if chain_load is None or net != flop_net:
+                    raise CheckError(f"no chain load found on {flop_net}, the output of {flop.name}")
+                hold_net = f"clamp_hold_{index}"
+                if re.search(r"\b%s\b" % hold_net, top.text):
+                    raise CheckError(f"{level} already has a net {hold_net}")
+                moved = 0
+                for instance_name, pin, _ in loads.get(flop_net, []):
+                    if (instance_name, pin) == chain_load:
+                        continue
+                    edited, count = re.subn(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(written(flop_net).strip())),
+                                            lambda match: f".{pin}({hold_net})", statement(top, instance_name))
+                    if count != 1:
+                        raise CheckError(f"can't move {instance_name}.{pin} off {flop_net}")
+                    changes[level][instance_name] = edited
+                    moved += 1
+                if moved == 0:
+                    raise CheckError(f"clamp register {flop.name} has no load besides its chain")
+                declarations[level].append(hold_net)
+                clamp.append((flop_net, hold_net))
+                say(f"clamp register {flop.name}: {moved} loads moved to {hold_net}, which the bench holds at "
+                    f"the register's reset value; the chain keeps {chain_load[0]}.{chain_load[1]}")
 
         # Verilog keeps instances and nets in one name space, so an instance
         # that shares its name with a net is renamed in the copy.
