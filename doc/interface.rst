@@ -213,8 +213,9 @@ Registers
 The APB slave is APB3 at ``pclk``. Registers are 32 bits at word offsets. An
 access completes in a few ``pclk`` cycles because it crosses into the core
 clock domain (``apb_pready`` is low until then). Unused offsets read 0 and
-ignore writes. A write to a read-only register sets ``apb_pslverr`` and
-changes nothing. Counters are 32 bits, wrap, and are cleared by the core
+ignore writes. No writable field is wider than 16 bits, so
+``apb_pwdata[31:16]`` is ignored. A write to a read-only register sets
+``apb_pslverr`` and changes nothing. Counters are 32 bits, wrap, and are cleared by the core
 reset only.
 
 ====== ============ ====== ========== =================================================

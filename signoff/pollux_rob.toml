@@ -80,3 +80,41 @@ name = ["apb_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings
+# A register access is a four-phase handshake: the request rises in pclk, the
+# acknowledge answers in clk, and each level reaches the other domain through a
+# two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_regs.acknowledge_reg"]
+reason = "request and acknowledge levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address[*]_reg", "u_apb.request_write_reg", "u_apb.request_data[*]_reg"]
+to = ["u_regs.access_address[*]_reg", "u_regs.access_write_reg", "u_regs.access_data[*]_reg"]
+reason = "held from before the request rises until the acknowledge falls, and taken in clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data[*]_reg", "u_regs.response_error_reg"]
+to = ["u_apb.apb_prdata[*]_reg", "u_apb.apb_pslverr_reg"]
+reason = "held while the acknowledge is high, and taken in pclk only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "reset pins, applied at once to their synchronizers and released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.sync_rst_n_reg"]
+reason = "the core reset, released in clk, is released again through a pclk synchronizer so that the APB side waits for the core"
+
+# unused port bits
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field is wider than 16 bits, so the upper half of the APB write data is ignored"
