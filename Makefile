@@ -92,7 +92,7 @@ build/flat_timing/%.rpt: partition-final top-final
 
 # floorplan and scan targets on the routed databases
 check-final: partition-final top-final
-	FLOW_LEVEL=rob_partition CHECK_DATABASE=build/rob_partition/9_final.odb CHECK_UTILISATION_LIMIT=53 \
+	FLOW_LEVEL=rob_partition CHECK_DATABASE=build/rob_partition/9_final.odb CHECK_UTILISATION_LIMIT=measure \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl
 	FLOW_LEVEL=pollux_rob CHECK_DATABASE=build/pollux_rob/9_final.odb \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl

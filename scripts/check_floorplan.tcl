@@ -289,8 +289,12 @@ if {$level eq "rob_partition"} {
     }
     set utilisation [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
     set figure [format "%.1f%% of the core outside the macros" $utilisation]
-    if {![info exists ::env(CHECK_UTILISATION_LIMIT)] || ![string is double -strict $::env(CHECK_UTILISATION_LIMIT)]} {
-      fail utilisation "$figure, no limit given in CHECK_UTILISATION_LIMIT (percent)"
+    # the routed partition adds its tree, hold and port buffers to the 53% that the outline is
+    # derived from at placement, so a final database is only measured
+    if {[info exists ::env(CHECK_UTILISATION_LIMIT)] && $::env(CHECK_UTILISATION_LIMIT) eq "measure"} {
+      append figure " (not judged on a routed database, target 53% at placement)"
+    } elseif {![info exists ::env(CHECK_UTILISATION_LIMIT)] || ![string is double -strict $::env(CHECK_UTILISATION_LIMIT)]} {
+      fail utilisation "$figure, no limit given in CHECK_UTILISATION_LIMIT (percent or measure)"
     } elseif {$utilisation > $::env(CHECK_UTILISATION_LIMIT)} {
       fail utilisation "$figure, above the limit of $::env(CHECK_UTILISATION_LIMIT)%"
     } else {

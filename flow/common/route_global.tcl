@@ -14,19 +14,25 @@ estimate_parasitics -global_routing
 
 # repair on routed estimates
 # A level whose global route keeps overflow sets route_repair to 0, since its
-# wires detour around full channels and figures on them say little.
+# wires detour around full channels and timing figures on them say little. It
+# can still mend slew and capacitance with route_repair_design.
 if {![info exists route_repair]} {
   set route_repair 1
+}
+if {![info exists route_repair_design]} {
+  set route_repair_design $route_repair
 }
 if {![info exists slew_margin]} {
   set slew_margin 0
 }
-if {$route_repair} {
+if {$route_repair_design} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/7_route_global.congestion_design.rpt
   estimate_parasitics -global_routing
+}
+if {$route_repair} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental

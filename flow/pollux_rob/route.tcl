@@ -28,6 +28,10 @@ set antenna_rounds 0
 # tree come from the tree and the row merge's select (r07, r08), which buffers cannot mend, so the
 # top leaves repair to the placement and tree stages until its tree is rebuilt.
 set route_repair 0
+# Without any repair after the global route, the routed top of r10 had 1,480 pins over the slew
+# limit at SS (1.1 ns at worst) on wires that detour around full channels, so slew and capacitance
+# are still repaired on the routed estimates.
+set route_repair_design 1
 
 # threshold swaps on the routed database
 # The top's misses are hundreds of ps, from its tree and the row merge's select, which swaps cannot
