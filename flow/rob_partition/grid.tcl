@@ -19,5 +19,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # sram grid
 # The macro supply pins are M4 rails across the whole macro. The M5 straps of
 # the core grid pass over them and take vias down.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cells -halo {1.08 1.08 1.08 1.08}
+# The grid halo is half the 1.08 um placement halo. pdngen leaves out every
+# core via within or next to the halo, and at 1.08 um the halo above the
+# fakeram7_128x64 ended on the VSS rail at 24.84 um (23.76 + 1.08), which then
+# ran 21.6 um over the macro with no via to M5. The rows stop at the placement
+# halo, so no rail lies inside the grid halo.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cells -halo 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
