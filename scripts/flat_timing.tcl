@@ -34,13 +34,43 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # every net with a load must carry parasitics
-set annotation [report_parasitic_annotation -report_unannotated]
-set unannotated 0
-if {[regexp {(\d+)\s+unannotated} $annotation -> count]} {
-  set unannotated $count
+# The report lists drivers without parasitics, unused macro outputs and ports among them, so
+# each listed driver counts only if its net reaches a load.
+sta::with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
 }
-if {![regexp {annotated} $annotation]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+        $annotation -> listed names partial]} {
   error "parasitic annotation report not read"
+}
+set unannotated $partial
+set drivers 0
+foreach name [split [string trim $names] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  incr drivers
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] > 0 || [llength $outputs] > 0} {
+    incr unannotated
+    puts "unannotated net with loads: $name"
+  }
+}
+if {$drivers != $listed} {
+  error "read $drivers unannotated drivers, the report counts $listed"
 }
 
 # slack
