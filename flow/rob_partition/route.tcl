@@ -8,8 +8,10 @@ set clock_cluster_size 10
 set clock_cluster_diameter 30
 
 # repair after the tree
-# The hold margin covers the few ps that a partition loses in flat timing.
-set hold_margin 10
+# The hold margin covers what hold loses between the global route's estimates
+# and the extracted route. With 10 ps, the routed partition of r09 still missed
+# by up to 9.7 ps (TT) on input-port flops and the first flop of a chain.
+set hold_margin 20
 
 # detailed routing
 set route_end_iteration 64
