@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CHAINS = {"rob_partition": 2, "pollux_rob": 19}
 PARTITION_CHAINS = 2
 CLAMPED_CHAINS = range(8, 16)
-CLAMP_REGISTER = r"^(u_regs\.clamp|u_clamp[4-7]\.clamp_local)_reg$"
+CLAMP_REGISTER = r"^\\?(u_regs\.clamp|u_clamp[4-7]\.clamp_local)_reg$"
 COMPARED_BITS = 1000
 CLAMP_CHECK_CYCLES = 200
 MAX_FAULT_LINES = 10
@@ -379,8 +379,10 @@ def follow(design, module, net, loads, alias):
                 pending.append((instance.pins["Y"][0], parity, notes, load))
             elif INVERTER.match(cell) and pin == "A":
                 pending.append((instance.pins["Y"][0], parity ^ 1, notes + (f"inverter {instance_name}",), load))
-            elif CLAMP_GATE.match(cell) and "clamp" in instance_name and pin == "A":
-                note = f"clamp gate {instance_name} (B on {instance.pins['B'][0]})"
+            elif CLAMP_GATE.match(cell) and "clamp" in instance_name and pin in ("A", "B"):
+                # placement repair may swap the gate's inputs, so the chain enters on either
+                enable = "B" if pin == "A" else "A"
+                note = f"clamp gate {instance_name} ({enable} on {instance.pins[enable][0]})"
                 pending.append((instance.pins["Y"][0], parity, notes + (note,), load))
     if len(sinks) == 1:
         sink, parity, notes, first = sinks[0]
@@ -527,9 +529,9 @@ def tb_config(level, module, chain_count, cycles, clamp):
             connections.append(f"  .{name}()")
     lines = [f"{level} dut (", ",\n".join(connections), ");", "", "task hold_clamp();"]
     if clamp:
-        for flop_net, hold_net in clamp:
+        for flop_net, hold_net, parity in clamp:
             lines.append(f"  clamp_value = dut.{written(flop_net)};")
-            lines.append(f"  force dut.{written(hold_net)} = clamp_value;")
+            lines.append(f"  force dut.{written(hold_net)} = {'~' if parity else ''}clamp_value;")
     else:
         lines.append("  clamp_value = 1'bx;")
     lines.append("endtask")
@@ -811,31 +813,47 @@ def main():
             for index, flop_name in enumerate(found):
                 flop = top.instances[flop_name]
                 flop_net = flop.pins["QN"][0]
-                chain_load = None
-                for chain in chains:
-                    if flop.name in chain.successor:
-                        net, chain_load = chain.successor[flop.name]
-                if chain_load is None or net != flop_net:
-                    raise CheckError(f"no chain load found on {flop_net}, the output of {flop.name}")
-                hold_net = f"clamp_hold_{index}"
-                if re.search(r"\b%s\b" % hold_net, top.text):
-                    raise CheckError(f"{level} already has a net {hold_net}")
+                if not any(flop.name in chain.successor for chain in chains):
+                    raise CheckError(f"clamp register {flop.name} is on no chain")
+
+                # Placement repair buffers the register's output, so its logic loads are found
+                # behind repeaters, each with the parity of the inverters on the way. The
+                # repeaters stay and carry the chain.
+                pending = [(flop_net, 0)]
+                seen = set()
                 moved = 0
-                for instance_name, pin, _ in loads.get(flop_net, []):
-                    if (instance_name, pin) == chain_load:
+                while pending:
+                    net, parity = pending.pop()
+                    if net in seen:
                         continue
-                    edited, count = re.subn(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(written(flop_net).strip())),
-                                            lambda match: f".{pin}({hold_net})", statement(top, instance_name))
-                    if count != 1:
-                        raise CheckError(f"can't move {instance_name}.{pin} off {flop_net}")
-                    changes[level][instance_name] = edited
-                    moved += 1
+                    seen.add(net)
+                    for instance_name, pin, _ in loads.get(net, []):
+                        instance = top.instances[instance_name]
+                        if BUFFER.match(instance.cell) and pin == "A":
+                            pending.append((instance.pins["Y"][0], parity))
+                            continue
+                        if INVERTER.match(instance.cell) and pin == "A":
+                            pending.append((instance.pins["Y"][0], parity ^ 1))
+                            continue
+                        if (SCAN_FLOP.match(instance.cell) and pin == "SI") or \
+                                (instance.cell in modules and pin == "scan_in"):
+                            continue
+                        hold_net = f"clamp_hold_{index}_{parity}"
+                        if hold_net not in declarations[level]:
+                            if re.search(r"\b%s\b" % hold_net, top.text):
+                                raise CheckError(f"{level} already has a net {hold_net}")
+                            declarations[level].append(hold_net)
+                            clamp.append((flop_net, hold_net, parity))
+                        edited, count = re.subn(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(written(net).strip())),
+                                                lambda match: f".{pin}({hold_net})", statement(top, instance_name))
+                        if count != 1:
+                            raise CheckError(f"can't move {instance_name}.{pin} off {net}")
+                        changes[level][instance_name] = edited
+                        moved += 1
                 if moved == 0:
-                    raise CheckError(f"clamp register {flop.name} has no load besides its chain")
-                declarations[level].append(hold_net)
-                clamp.append((flop_net, hold_net))
-                say(f"clamp register {flop.name}: {moved} loads moved to {hold_net}, which the bench holds at "
-                    f"the register's reset value; the chain keeps {chain_load[0]}.{chain_load[1]}")
+                    raise CheckError(f"clamp register {flop.name} reaches no logic besides its chain")
+                say(f"clamp register {flop.name}: {moved} logic loads behind {len(seen) - 1} repeater nets "
+                    f"moved to nets that the bench holds at the register's reset value")
 
         # Verilog keeps instances and nets in one name space, so an instance
         # that shares its name with a net is renamed in the copy.
