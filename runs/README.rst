@@ -49,6 +49,10 @@ top, chains by branch      placement        -21.9         -0.13     -9.9        
 top, chains by branch      global route     -309.5        -62.66    -142.8    10,986     57,666     r10
 top, chains nearest next   placement        -54.1         -0.45                          50,643     r10
 top, chains nearest next   global route     -309.7        -60.22    -130.1    9,724      57,645     r10
+top, routed views          final, GDS       -294.6        -244.44   -216.8    14,188 DRC 57,586     r12
+top, clamp copies          placement        -28.7         -0.27                          50,427     r13
+top, clamp copies          clock tree       -124.8        -2.44     -73.1                59,632     r13
+top, clamp copies          global route     -910.5        -81.76    -143.0    8,334      60,056     r13
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -64,3 +68,7 @@ the detailed router's final marker count (DRC).
 * r07: top on the frozen outline: placement, clock tree, global route (``r07_top_route.rst``)
 * r08: top routed with overflow, clock tree study, and the next partition pass (``r08_top_route.rst``)
 * r09: M6 over the partitions for the top, and the partition routed with it (``r09_top_m6.rst``)
+* r10: the top on the routed partition's views, to its detailed route (``r10_top_routed.rst``)
+* r11: the partition's VSS drop above the lookup RAMs, and the macro grid's halo (``r11_partition_grid.rst``)
+* r12: the top's final database, GDS and first whole sign-off run (``r12_top_signoff.rst``)
+* r13: the top with a clamp register at each clamp, to its global route (``r13_top_clamp.rst``)

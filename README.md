@@ -10,37 +10,41 @@ table in two SRAMs and the context state in a register file. Duplicates,
 overruns and descriptors that find no context return their buffer handle.
 Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
-![top level at placement](runs/img/pollux_rob_r09_5_place.png)
+![routed top with its fill, r12](runs/img/pollux_rob_r12_9_final.png)
 
-The design is **not signed off**. The RTL is frozen (commit `e1dfc89`) with the
-outline that the plan derives from it. The partition is routed to GDS with
-the flow at `HEAD`, which routes its signals on M1 to M5 and leaves M6
-between its supply straps to the top (runs/r09); its open items are in
-`signoff/pending`.
-The top is not routed yet. Built on the routed partition's views, its tree
-now legalises, ten congestion rounds bring its global route to an overflow
-of 6,779 (runs/r10, from 306,093 in r08 and 40,254 in r09), and two passes
-of detailed routing left 14,188 router markers (no antenna violation). Its
-ECO, fill, extraction and GDS stages have not been run on that database
-yet, so the top still has no GDS or whole sign-off run.
+The design is **not signed off**. The partition's RTL is frozen (commit
+`e1dfc89`) with the outline that the plan derives from it; the top's RTL
+changed once after the freeze, at commit `64ca66f`, when each clamp got its
+own copy of the clamp register (the plan, RTL freeze). Both levels now have
+a routed database, a GDS and a whole sign-off run, and both runs fail: the
+partition (routed in r09, judged in r10) on hold by under 10 ps and on its
+VSS drop, the top (routed in r10, taken to GDS and judged in r12) on the
+misses of a detailed route that stopped after two passes on an overflowed
+global route. The causes of the partition's two misses are found and
+mended in the flow (runs/r11), and the partition is being routed again with
+them. The top with the clamp copies and its chains stitched by clock branch
+(runs/r13) is built to its global route. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`, on the RTL of commit `e1dfc89`:
-the routed partition of r09 from the flow of commit `f5ba24c` (its synthesis,
-floorplan and grid from that of `9ae9bfe`, r08) and its whole sign-off run
-on that database (r10), the earlier routed partition
-from the flow of commit `224e486` (r04, r06), the top's placement of r09 from
-the flow of commit `252544d`, its tree and global route of r07 and r08 from
-those of commits `c086410` and `c506290`, the global routes of that tree with
-M6 open from the abstract of commit `7fda8f7` (r09), the top's placement,
-tree and global route on the routed partition's views (r10) from the flow of
-commit `1764f0e` and its detailed route from that of `674dd81`, and the scan stitching study of r10 from scratch builds of
-that flow with the stitching that the flow now carries, and the bench, coverage
-and mutant figures from the testbench of commit `3dc4101` (top mutants and
-coverage from that of `a18b028`). Timing is at SS (0.63 V, 100 C) with 5% derates, 25 ps setup
-uncertainty and 8 ps hold uncertainty; hold is also judged at FF. The SRAMs
-have a typical view only, so timing through them is an estimate.
+Figures are from the runs recorded in `runs/`, on the RTL of commit `e1dfc89`
+unless a row names r13 (RTL of `64ca66f`). The routed partition of r09 comes
+from the flow of commit `f5ba24c` (its synthesis, floorplan and grid from that
+of `9ae9bfe`, r08) and was judged whole in r10; the earlier routed partition
+from the flow of commit `224e486` (r04, r06). The top's placement of r09 comes
+from the flow of commit `252544d`; its build on the routed partition's views
+(r10) from the flow of commit `1764f0e` through its global route and of
+`674dd81` for the detailed route; that routed top's final stages, GDS and
+whole sign-off run (r12) from the flow and configuration of `a059bc0`, with
+flat timing and the own simulations run by the scripts of `cc3075d`. The top
+of r13 comes from the flow of commit `baa2e6a`, the partition's grid analysis
+of r11 from that of `a29ff05`. The bench, coverage and mutant figures come
+from the testbench of commit `3dc4101` (top mutants and coverage from that of
+`a18b028`, r12's run from that of `a059bc0`). Timing is at SS (0.63 V, 100 C)
+with 5% derates, 25 ps setup uncertainty and 8 ps hold uncertainty; hold is
+also judged at FF. The SRAMs have a typical view only, so timing through them
+is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,9 +52,10 @@ have a typical view only, so timing through them is an estimate.
 | latency of an in-order descriptor | at most 20 cycles | 17 | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
 | partition setup at placement | WNS within 5% of 833 ps | -0.3 ps | runs/r09 |
-| top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -21.9 ps and -54.1 ps with the scan chains stitched by clock branch (r10 study) | runs/r09, r10 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | setup met in sign-off (+6.4 ps); hold -8.8 ps at SS, -9.7 ps at TT and -9.3 ps at FF, on 16, 9 and 32 endpoints | runs/r09, sign-off (r10) |
-| top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -150.2 ps and -110.3 ps with the chains stitched by clock branch as the flow now does (r10 study); the worst setup paths start at the clamp enable | runs/r10 |
+| top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13) | runs/r09, r10, r13 |
+| partition setup and hold, routed and extracted | 0 at SS and FF | setup met in sign-off (+6.4 ps); hold -8.8 ps at SS, -9.7 ps at TT and -9.3 ps at FF, on 16, 9 and 32 endpoints; the flow now repairs hold to 20 ps | runs/r09, sign-off (r10) |
+| top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13) | runs/r10, r13 |
+| top setup and hold, routed and extracted | 0 at SS and FF | sign-off: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF; hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists: setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off and flat timing (r12) |
 | partition size | about 24,000 instances | 46,466 cells at synthesis, 55,458 routed without fill | runs/r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.9% placed, 58.0% routed | runs/r09 |
@@ -58,10 +63,10 @@ have a typical view only, so timing through them is an estimate.
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 15 of 20 (bench of `a18b028`); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition) | partition: VDD within its share, VSS 1.36% (sign-off of the routed partition of r09; 0.41% in OpenROAD's analysis of the placed partition, r08); top not judged | sign-off (r10) |
-| partition against its RTL | every register's next state | fails: 1,721 of 8,798 registers differ, through 225 registers of the RTL and 195 of the netlist without a partner | sign-off `rtl` (r10) |
-| top routing, DRC, LVS | clean | not clean and no GDS yet: global route overflow 306,093 on the trunks alone (r08), 40,254 with M6 open over the partitions (r09), 6,779 after ten congestion rounds on the routed partition's views (r10); the detailed route left 47,799 markers after its first pass and 14,188 after its second | runs/r08, r09, r10 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 16 of 20 (RTL of `64ca66f`, bench of `b4af133`; the eight survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `64ca66f`) |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD within its share, VSS 1.36% (sign-off of r09's partition, r10), caused by via stacks left out at the macro grid's halo edge and mended in the flow (0.52% in OpenROAD's own analysis, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) | sign-off (r10, r12), runs/r11 |
+| partition and top against their RTL | every register's next state | partition: passes when run alone on the routed database of r09 (9,020 of 9,020 registers, 105 s), after failing inside the loaded whole run of r10 (1,721 of 8,798); top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
+| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow | runs/r10, r12, r13 |
 
 ## Status
 
@@ -71,92 +76,100 @@ Closed:
   (`doc/design_review.rst`), the Murphi models (`doc/model_check.rst`), the
   reference model and testbench (`doc/verification.rst`), the RTL of every
   unit, the constraints of every mode and the flow of both levels from
-  synthesis to GDS are in place; the partition has run through all of it,
-  the top through its global route and into its detailed route.
-- All twelve bench runs pass on the RTL at both levels (21.8 s together).
-  Mutants pass at the top (26 of 30, 15 of 20 in control logic) and at the
-  partition with the top's runs as an extra bench (26 of 30, 18 of 20), and
-  coverage passes; the top's mutants and coverage run in `make ci`, which
-  passed at the last landing in 73 minutes.
-- The RTL is frozen at commit `e1dfc89`, and the plan derives the outline
-  from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x 328.32
-  um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
-- The partition runs from RTL to GDS: clock tree, global and detailed route,
-  an ECO stage that swaps cells between threshold flavours on the routed
-  database (setup from -49.2 to -5.6 ps with no wire moved), fill,
-  extraction and GDS. Its views are written one corner a session without a
-  driving cell on the clock. Its whole sign-off run on the routed partition
-  of r09 (runs/r10) passes lock, design, size, structure, placement, grid,
-  parasitics, electrical, corners, lvs, equiv, exceptions, constrained,
-  clocks, sdc, bench, crossings, routing, macros, drc (nothing outside the
-  rules that stock blocks break too), gatesim, coverage, power, mutants and
-  record; it fails rtl and leaves slack and ir open (below).
-- The top met its placement target on the views of the placed partition:
-  WNS -40.3 ps at SS against -41.7 ps (runs/r09). On the routed partition's
-  views, which give the partition outputs their clock latency, the same flow
-  placed it at -80.7 ps (runs/r10).
-- The top's tree now legalises on the routed partition's views (214 delay
-  buffers, against 2,709 on the placed partition's views), and its global
-  route ends at 6,779 overflow (runs/r10).
+  synthesis to GDS are in place, and both levels have run through all of it.
+- All twelve bench runs pass on the RTL at both levels. Each test now runs
+  in a process of its own, which took the Verilator build of the bench from
+  about 30 minutes to under 2, and the top's bench check from about 35
+  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 16 of 20 in
+  control logic, on the RTL with the clamp copies) and at the partition with
+  the top's runs as an extra bench (26 of 30, 18 of 20), and coverage
+  passes.
+- The partition's RTL is frozen at commit `e1dfc89`, and the plan derives the
+  outline from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x
+  328.32 um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
+  The top's one change after the freeze, a clamp register at each clamp
+  (commit `64ca66f`), leaves the outline as it is.
+- The partition runs from RTL to GDS, and its whole sign-off run on the
+  routed partition of r09 (runs/r10) passes every check but slack (hold)
+  and ir, and rtl, which failed in that run and passes when run alone on the
+  same database (below).
+- The top runs from RTL to GDS (runs/r12): the routed top of r10 went
+  through the ECO and final stages (131,726 fill cells) to a 195 MB GDS, and
+  the floorplan and scan check passes on both routed databases. Its whole
+  sign-off run (193 minutes) passes lock, size, design, bench, coverage,
+  mutants, goals, placement, equiv, rtl, gatesim, macros, grid, power,
+  corners, parasitics, sdc, constrained and exceptions, and with the
+  crossing and unread-input entries that the run showed were missing,
+  structure and crossings pass too.
+- Flat timing runs on both routed netlists with each level's SPEF in every
+  mode at SS and FF (r12). The scan shift simulation passes through all 19
+  chains of the routed top netlist, with the clamps closed while test_mode
+  is low, and the four-state simulation with `VDD_SW` off passes on it
+  (2,400 descriptors in order, nothing unknown past a clamp).
 - The UPF is read in the top's grid stage: its domains drive the supply
   connections, and its isolation rule is held to the clamps (`make upf-bad`
   shows a failing copy).
-- The own checks run and each fails on its damaged input: the scan shift
-  simulation (both partition chains on the routed partition netlist of r09, all 19
-  top chains on the top's netlist after its clock tree), the four-state reset simulation (in
-  `make ci`), the four-state simulation with `VDD_SW` off (on the synthesized
-  top), the floorplan and scan check with the SLVT share. The ECO stage
-  stops if a net loses its wire or a change is not a threshold swap; both
-  stops were seen on real runs (runs/r06).
+- The own checks each fail on their damaged input: the scan shift
+  simulation, the four-state reset simulation (in `make ci`), the
+  four-state simulation with `VDD_SW` off, the floorplan and scan check with
+  the SLVT share. The ECO stage stops if a net loses its wire or a change is
+  not a threshold swap; both stops were seen on real runs (runs/r06).
 
 Open (each has a row in `signoff/pending`):
 
-- The top has a detailed route with 14,188 markers, but no GDS or whole
-  sign-off run. Its global
-  route on the routed partition's views ends at a total overflow of 6,779
-  after ten congestion rounds (runs/r10; 40,254 in r09, 306,093 in r08), two
-  fifths of it on wires across the keep-out and most of the rest in the
-  spine, the centre channel and over the partitions. Its detailed route
-  left 47,799 markers after its first pass (72 minutes at eight threads)
-  and 14,188 after its second; its ECO, fill, extraction and GDS stages have
-  not been run on it yet. Flat timing, the IR
-  analysis (also with `VDD_SW` off, `signoff/pollux_rob_sw_off.toml`) and
-  the routed-netlist runs of the own simulations at the top wait for it.
-- The top misses timing after its tree: setup -203.8 ps and hold -167.1 ps
-  at SS after repair (runs/r10). Read at SS alone, the stock tree is better
-  balanced than the stage's report (which mixes corners) shows: registers
-  from 743 to 963 ps, 90% within 836 to 925 ps. The worst setup paths start
-  at the clamp enable, which drives the clamps of partitions 4 to 7 across
-  the die (866 ps of data path), so they need a clamp register near each
-  clamp or a proved two-cycle path. Most hold misses were scan neighbours on
-  different clock branches: the top's chains are now stitched one clock
-  branch after another, which in a scratch run took the misses before hold
-  repair from 18,143 to 6,246, the results after repair to -150.2 ps and
-  -110.3 ps, and the global route's estimates from -413.3 and -216.3 ps to
-  -309.7 and -130.1 ps, for 25% more scan wire and an overflow of 9,724
-  against 6,779 (runs/r10); the routed top of r10 was built before it.
-- The partition's whole sign-off run (runs/r10) fails `rtl`: 1,721 of
-  8,798 registers' next states differ from the RTL, all through 225
-  registers of the RTL and 195 of the netlist that find no partner; the
-  cause is not yet found. Hold misses by 8.8 ps at SS, 9.7 ps at TT and
-  9.3 ps at FF on a scan chain's first flop and on input port flops (the
-  flow's hold repair works to 10 ps on OpenROAD's extraction, which read
-  -7.8 ps); a rerouting hold ECO with only the new cells placed was tried
-  and stopped (runs/r10). The static drop on VSS is 1.36% against the 0.6%
-  share (VDD passes), although OpenROAD's analysis of the placed partition
-  read 0.41% for this grid. The run's figures lie within 2% of
-  `runs/signoff.csv` (its record check passes), which therefore keeps the
-  figures of r06.
+- The top's routing: its global route ends with overflow (6,779 in r10,
+  8,334 in r13 with the chains stitched by branch), mostly on horizontal
+  edges over the partitions, along the keep-out, in the centre channel and
+  in the spine, and its detailed route stopped after two passes with 14,188
+  markers. Sign-off therefore fails routing (37 of 41 rule items), drc (22
+  of 25) and lvs (409 shorts), and the slew, port-skew and timing misses
+  below ride on detoured wires.
+- The top's timing: setup -294.6 ps and hold -216.8 ps at SS in sign-off
+  (r12), -413.6 ps in flat timing across the partition pins. The clamp
+  register copies and the chains by branch took the tree's results from
+  -203.8 ps (TNS -146.5 ns) and -167.1 ps to -124.8 ps (TNS -2.4 ns) and
+  -73.1 ps (r13); that build has not been routed in detail yet. Port skew
+  is 87.2 ps against 41.7 ps, and 1,480 pins exceed the slew limit because
+  the top did no repair after its global route, which the flow now does.
+- The top's static drop: VDD 4.67%, VDD_SW 5.43% and VSS 4.05% against
+  1.8%, each worst at a partition's supply pins (r12); the path from the
+  M8/M9 straps to the partitions' M6 pins is still to be examined. The run
+  with `VDD_SW` off (`signoff/pollux_rob_sw_off.toml`) is listed with its
+  figure in `signoff/pending`.
+- The partition's hold (-8.8 ps at SS, -9.7 ps at TT, -9.3 ps at FF on input
+  port flops and a chain's first flop) and its VSS drop (1.36% against 0.6%)
+  on the routed partition of r09. The drop came from 62 VSS via stacks that
+  pdngen left out where the macro grid's halo edge lay on a rail (runs/r11);
+  the macro grid's halo is now 0.54 um, and the hold margin of the tree and
+  route stages is 20 ps. The partition is being routed again with both;
+  until its whole sign-off run, the rows keep the r09 figures.
+- The partition's rtl check failed inside the whole run of r10 (1,721 of
+  8,798 registers' next states, through 225 RTL and 195 netlist registers
+  without a partner) and passes when run alone on the same database and RTL
+  (9,020 of 9,020 registers, 105 s), as it did in an earlier whole run of
+  r09's partition. The difference was not reproduced; synthesis merges 30
+  flops with equal inputs (`through_data[47:28]` into `return_handle`, for
+  one), which leaves their pairing to the check's search rather than to
+  names. The top's levels check waits for the partition's whole run to pass.
+- The first whole run of the top was made without `--record`, so
+  `runs/signoff.csv` has no row for it yet.
+- The top's mutant check passes its bar but leaves eight survivors, which
+  still need better tests: in the release engine (`rob_release.sv` lines 219
+  and 247), the bank guard (`rob_banks.sv` 124), the lookup's allocation
+  hit (`rob_lookup.sv` 175), the pending-write watch (`rob_pending_writes.sv`
+  194), the egress's empty flag (`rob_egress.sv` 188) and the window's held
+  slots (`rob_window.sv` 160 and 198).
 - Both levels are far above their size estimates (runs/r01). `WINDOW` stays
   at 16: no accepted depth brings the partition near its estimate.
 - The partition's mutants pass only with the top's other runs as an extra
   bench, which does not count at a release; its own bench gives the workload
   run alone (14 of 30), since gatesim repeats every run on eight copies of
   the partition netlist.
-- `make ci` took 73 minutes (4,356 s) at the last landing (`6252f5c`), with
-  its parts side by side (`make -j5 ci`), against the 20-minute aim: the two
-  bench levels, coverage and the mutant check each build the design in
-  Verilator, and the mutant check waits for the top's bench.
+- `make ci` took 73 minutes (4,356 s) at the landing of `6252f5c` and 77
+  minutes at the last one, against the 20-minute aim. The bench's build,
+  which every bench, coverage and mutant run repeats, is now about 15 times
+  faster; the partition's flow through global placement (about 22 minutes)
+  then sets the length.
 
 ## Checks the project writes
 
