@@ -198,12 +198,17 @@ of CPU together on the RTL, 5 s of it in ``tables``.
      - DR-5, DR-8, DR-11
    * - ``+test=backpressure``
      - In-order streams held by ``out_ready`` (40 descriptors to one connection
-       for 150 cycles, then one connection in every partition for 200 cycles),
-       which must never overrun. Eight runs of four slots started behind other
+       for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
+       send PSN 0 after 1 to 15, so that they are stored and wait beyond the
+       window, then one connection in every partition for 200 cycles), which
+       must never overrun. Eight runs of four slots started behind other
        releases while egress is stopped or toggles, with a repeat of the second
        slot sent 0 to 7 cycles after the first, which must be returned while
-       PSN base + 17 is released. Then 40 returns held by ``cr_ready``, and
-       both ports toggling over mixed traffic.
+       PSN base + 17 is released. Three contexts of partition 4 whose runs of
+       PSN 0 to 3 start one cycle apart and end on a gap at PSN 4, so that the
+       engine moves to the next context on a run's last slot, and every gap must
+       still expire. Then 40 returns held by ``cr_ready``, and both ports
+       toggling over mixed traffic.
      - DR-1, case 1
    * - ``+test=resets``
      - Core reset in mid-traffic with an APB read in flight and a descriptor
@@ -245,7 +250,10 @@ of CPU together on the RTL, 5 s of it in ``tables``.
      - Offsets 15 and 16 with nothing held, an arrival beyond the window behind
        a gap (the gap is skipped at once and the arrival stored, and the
        skipped PSNs come back as duplicates), the same in every partition from
-       a different head slot, back-to-back arrivals out of order to one context
+       a different head slot, the early skip from head slot 8 in four trials per
+       partition (head 24 with PSN 32 held, then PSN 40, in two trials behind a
+       duplicate), where PSN 32 must leave within one tick period and not on
+       expiry, back-to-back arrivals out of order to one context
        of every partition, offsets 2^23 - 1 and 2^23, duplicates behind the
        head, a window across 2^24 with an early skip and an overrun across it,
        and in-order cut-through over the wrap.
@@ -349,6 +357,29 @@ ready bit of a freed cache entry is read only with its valid bit, so that
 survivor is most likely equivalent, and the two with the flush term of the
 timers change only which context the release engine serves first, for which
 the specification gives no order.
+
+A later run of the top's check left four survivors in control logic besides
+the four of the top's draw described below. The ``overrun`` and
+``backpressure`` runs were extended for them, and the check then caught 26 of
+30 (86.7%) and 19 of 20 (95%).
+
+=========================================================== ==========================================
+Survivor                                                    Caught by
+=========================================================== ==========================================
+inside flag of hold entry 0 stuck at 1 (partition 4)        ``overrun``, early skip from head slot 8,
+                                                            and ``backpressure``, stream behind PSN 0
+others-held of the release engine inverted (partition 4)    ``backpressure``, runs that end on a gap
+head slot bit 3 for hold entry 0 stuck at 0 (partition 7)   ``overrun``, early skip from head slot 8
+=========================================================== ==========================================
+
+The fourth, the handle-return term of the egress's empty flag (partition 6),
+is equivalent at the ports. It raises the partition's idle flag one cycle
+early, in the cycle after the egress hands a returned handle to the row merge.
+IDLE is that flag taken together with the row merge's empty flag for the
+partition, which is 0 in that cycle because the row merge then holds the
+handle. Only a clamp that opens in exactly that cycle on a running partition
+would show the difference, and the power-up sequence opens the clamps only
+while the partitions are in reset.
 
 Of the top's draw, four survivors remain. The guard of the bank read stage (partition 7) lets a
 context be freed only in the cycle after a release read that lost a bank

@@ -340,6 +340,24 @@ def overrun_case():
             case.send(key, psn)
     case.drain()
 
+    # the early skip from a head slot in the upper half of the window, with a duplicate
+    # in front of the arrival in some trials to place it in the other hold entry
+    skipped = []
+    for partition in range(8):
+        for trial in range(4):
+            key = key_for(partition, 16 + trial, 0x640 + 4 * partition + trial)
+            skipped.append(case.send(key, 32, note="head 24, slot 0 held behind the gap"))
+            case.idle(4 if trial < 2 else 12)
+            if trial % 2:
+                case.send(key, 20, note="behind the head")
+            case.send(key, 40, note="offset 16 with a gap, skipped at once")
+            for psn in range(33, 40):
+                case.send(key, psn)
+    case.drain()
+    for desc in skipped:
+        case.left(desc, case.tick_period, note=f"handle {desc.handle} left within a tick period, "
+                  "not on expiry")
+
     # back-to-back arrivals out of order to one context in every partition
     for partition in range(8):
         key = key_for(partition, 14, 0x620 + partition)
@@ -391,6 +409,13 @@ def backpressure_case():
     for psn in range(40):
         case.send(key, psn)
     case.drain()
+
+    # the same behind a late psn 0, so that the stream is stored and waits beyond the window
+    key = key_for(4, 3, 0x701)
+    case.ready(False, True, hold=200, note="egress stopped for 200 cycles")
+    for psn in list(range(1, 16)) + [0] + list(range(16, 64)):
+        case.send(key, psn)
+    case.drain()
     keys = [key_for(partition, 4, 0x708 + partition) for partition in range(8)]
     case.ready(False, True, hold=200, note="egress stopped for 200 cycles")
     for psn in range(36):
@@ -418,6 +443,17 @@ def backpressure_case():
             if psn not in ahead:
                 case.send(key, psn)
         case.drain()
+    case.check_counters()
+
+    # runs that end on a gap while the next context is ready, every gap must still expire
+    gapped = partition_keys(4, 3, 0x720, sets=[80, 81, 82])
+    for key in gapped:
+        for psn in (6, 1, 2, 3):
+            case.send(key, psn, note=f"psn {psn}, psn 0, 4 and 5 missing")
+    for key in gapped:
+        case.send(key, 0, note="fills the head slot, the run starts")
+    case.settle(note="the gaps of psn 4 and 5 expire")
+    case.drain()
     case.check_counters()
 
     # handle returns held by cr_ready
