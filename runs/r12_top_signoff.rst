@@ -65,6 +65,12 @@ constrained and exceptions pass too, and fail only because their pending
 rows (written before the top had a final database) were still listed.
 Frozen, antenna, rebuilt and faults are N/A.
 
+The configuration with ``VDD_SW`` off (power and ir only, 52 minutes) reads
+389.4 mW, against 386.9 mW in the whole run, and VDD at 4.68%. The command
+charges every ``rob_partition`` instance with its own run's 45 mW, so
+partitions 4 to 7 still draw power in it, and its ``VDD_SW`` and VSS figures
+(5.43% and 4.05%) are those of the rail on.
+
 The worst setup path runs inside the final merge, from a row's read slot to
 the egress register, where two repeaters on detoured wires take 211 and
 236 ps::

@@ -63,7 +63,7 @@ is an estimate.
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 16 of 20 (RTL of `64ca66f`, bench of `b4af133`; the eight survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `64ca66f`) |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD within its share, VSS 1.36% (sign-off of r09's partition, r10), caused by via stacks left out at the macro grid's halo edge and mended in the flow (0.52% in OpenROAD's own analysis, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) | sign-off (r10, r12), runs/r11 |
 | partition and top against their RTL | every register's next state | partition: passes when run alone on the routed database of r09 (9,020 of 9,020 registers, 105 s), after failing inside the loaded whole run of r10 (1,721 of 8,798); top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow | runs/r10, r12, r13 |
@@ -80,10 +80,10 @@ Closed:
 - All twelve bench runs pass on the RTL at both levels. Each test now runs
   in a process of its own, which took the Verilator build of the bench from
   about 30 minutes to under 2, and the top's bench check from about 35
-  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 16 of 20 in
-  control logic, on the RTL with the clamp copies) and at the partition with
-  the top's runs as an extra bench (26 of 30, 18 of 20), and coverage
-  passes.
+  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 19 of 20 in
+  control logic, on the RTL with the clamp copies, after directed cases for
+  three survivors) and at the partition with the top's runs as an extra
+  bench (26 of 30, 18 of 20), and coverage passes.
 - The partition's RTL is frozen at commit `e1dfc89`, and the plan derives the
   outline from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x
   328.32 um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
@@ -134,8 +134,11 @@ Open (each has a row in `signoff/pending`):
 - The top's static drop: VDD 4.67%, VDD_SW 5.43% and VSS 4.05% against
   1.8%, each worst at a partition's supply pins (r12); the path from the
   M8/M9 straps to the partitions' M6 pins is still to be examined. The run
-  with `VDD_SW` off (`signoff/pollux_rob_sw_off.toml`) is listed with its
-  figure in `signoff/pending`.
+  with `VDD_SW` off (`signoff/pollux_rob_sw_off.toml`) reads VDD at 4.68%.
+  Its macro power applies to every `rob_partition` instance alike, so
+  partitions 4 to 7 still draw their 45 mW in it, and its `VDD_SW` and VSS
+  figures describe the rail on; this is a limit of the command, and no own
+  check stands in for the rail-off case yet.
 - The partition's hold (-8.8 ps at SS, -9.7 ps at TT, -9.3 ps at FF on input
   port flops and a chain's first flop) and its VSS drop (1.36% against 0.6%)
   on the routed partition of r09. The drop came from 62 VSS via stacks that
@@ -153,12 +156,14 @@ Open (each has a row in `signoff/pending`):
   names. The top's levels check waits for the partition's whole run to pass.
 - The first whole run of the top was made without `--record`, so
   `runs/signoff.csv` has no row for it yet.
-- The top's mutant check passes its bar but leaves eight survivors, which
-  still need better tests: in the release engine (`rob_release.sv` lines 219
-  and 247), the bank guard (`rob_banks.sv` 124), the lookup's allocation
-  hit (`rob_lookup.sv` 175), the pending-write watch (`rob_pending_writes.sv`
-  194), the egress's empty flag (`rob_egress.sv` 188) and the window's held
-  slots (`rob_window.sv` 160 and 198).
+- The top's mutant check passes its bar and leaves five survivors. The
+  egress's empty-flag term (`rob_egress.sv` 188) is argued equivalent at the
+  ports in the verification plan. Four have no better test yet: the bank
+  read stage's guard (`rob_banks.sv` 124), which needs a rare coincidence of
+  a flush, a lost bank conflict and a new connection, two that change only
+  when the release engine or a pending write acts (`rob_release.sv` 247,
+  `rob_pending_writes.sv` 194), and the lookup's allocated-bit term
+  (`rob_lookup.sv` 175), most likely redundant but not proved.
 - Both levels are far above their size estimates (runs/r01). `WINDOW` stays
   at 16: no accepted depth brings the partition near its estimate.
 - The partition's mutants pass only with the top's other runs as an extra
