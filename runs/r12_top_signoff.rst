@@ -65,6 +65,31 @@ constrained and exceptions pass too, and fail only because their pending
 rows (written before the top had a final database) were still listed.
 Frozen, antenna, rebuilt and faults are N/A.
 
+The static drop is worst on the vertical centre line of a partition on
+every rail. The command draws each partition's current (71.4 mA on VDD) at
+the midpoint of each of its 17 M6 pin shapes, and those pins are 0.288 um
+wide, so much of the drop is their own run from the nearest M7 strap to the
+midpoint. OpenROAD's ``analyze_power_grid`` with only the partitions loaded
+matches sign-off within 0.2 mV, and with one level made lossless at a time:
+
+==================== ========== ========== ==========
+Level made lossless  VDD (mV)   VDD_SW     VSS
+==================== ========== ========== ==========
+none                 29.2       34.2       25.4
+M6 partition pins    3.7        7.9        6.9
+M8                   18.1       22.8       11.5
+M9                   22.3       19.3       14.4
+M7                   26.3       29.4       20.5
+==================== ========== ========== ==========
+
+The via arrays take under 3 mV together. VSS loses most in M8 and M9,
+since it carries the current of all eight partitions. A pair of M7 straps on
+each partition's centre line would lower the figures to 2.85%, 3.64% and
+3.63% in the same analysis, still above the limit, and mainly answers the
+single-point model, so it was not taken into the flow. Whether the point
+model overstates the drop needs an analysis with each partition's current
+spread along its pins, which has not been written.
+
 The configuration with ``VDD_SW`` off (power and ir only, 52 minutes) reads
 389.4 mW, against 386.9 mW in the whole run, and VDD at 4.68%. The command
 charges every ``rob_partition`` instance with its own run's 45 mW, so

@@ -132,8 +132,11 @@ Open (each has a row in `signoff/pending`):
   is 87.2 ps against 41.7 ps, and 1,480 pins exceed the slew limit because
   the top did no repair after its global route, which the flow now does.
 - The top's static drop: VDD 4.67%, VDD_SW 5.43% and VSS 4.05% against
-  1.8%, each worst at a partition's supply pins (r12); the path from the
-  M8/M9 straps to the partitions' M6 pins is still to be examined. The run
+  1.8%, each worst on a partition's centre line (r12). The command draws a
+  partition's current at the midpoint of each M6 pin shape, and most of the
+  VDD and VDD_SW figures is the run along those narrow pins; with lossless
+  pins OpenROAD reads 0.59%, 1.25% and 1.10% on the same grid. An own
+  analysis that spreads the current along the pins is still to be written. The run
   with `VDD_SW` off (`signoff/pollux_rob_sw_off.toml`) reads VDD at 4.68%.
   Its macro power applies to every `rob_partition` instance alike, so
   partitions 4 to 7 still draw their 45 mW in it, and its `VDD_SW` and VSS
