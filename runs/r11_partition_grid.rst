@@ -76,6 +76,35 @@ memory, the placed partition reads 0.73% at the same spot. The flow still
 writes those databases without the connections; the routed database and
 sign-off are not affected, because the final stage connects every cell.
 
+The partition built again
+-------------------------
+
+The partition was built again from its grid stage with the flow of commit
+``a85aaab``: the 0.54 um macro grid halo, and hold repaired to 20 ps instead
+of 10 ps in the tree and global-route stages.
+
+====================== ============== ================ ===============
+Stage                  r09            this build       Note
+====================== ============== ================ ===============
+placement, WNS         -0.3 ps        -0.3 ps
+tree, WNS / hold       -6.7 / -7.5 ps -6.7 / -7.5 ps   estimates
+tree, hold buffers     3,681          9,275
+tree, utilisation      57.5%          60.7%
+global route, WNS      -13.4 ps       -14.1 ps
+global route, hold     -8.0 ps        -6.9 ps          estimates
+global route, util.    58.0%          61.2%
+router markers, passes 22,762, 4,178, 26,239, 6,130,
+0 to 3                 3,515, 174     5,250, 537
+====================== ============== ================ ===============
+
+The wider hold margin nearly tripled the hold buffers without moving the
+worst hold estimate (-7.46 ps after the tree in both builds), so the
+endpoints that missed in r09 are ones that hold repair does not mend, and
+the margin costs three points of utilisation and a slower route. The
+detailed route had reached 3 markers in its eighth pass when the working
+window ended, so this build has no routed database, and the margin is to be
+judged again on its routed timing before it stays.
+
 Not checked
 -----------
 

@@ -20,10 +20,11 @@ a routed database, a GDS and a whole sign-off run, and both runs fail: the
 partition (routed in r09, judged in r10) on hold by under 10 ps and on its
 VSS drop, the top (routed in r10, taken to GDS and judged in r12) on the
 misses of a detailed route that stopped after two passes on an overflowed
-global route. The causes of the partition's two misses are found and
-mended in the flow (runs/r11), and the partition is being routed again with
-them. The top with the clamp copies and its chains stitched by clock branch
-(runs/r13) is built to its global route. The open items are listed below
+global route. The cause of the partition's VSS drop is found and mended
+in the flow (runs/r11); a build with it, and with a wider hold margin that
+did not move the worst hold estimate, reached 3 router markers but not its
+final stages in this working window. The top with the clamp copies and its
+chains stitched by clock branch (runs/r13) is built to its global route. The open items are listed below
 and in `signoff/pending`.
 
 ## Targets and results
@@ -147,8 +148,12 @@ Open (each has a row in `signoff/pending`):
   on the routed partition of r09. The drop came from 62 VSS via stacks that
   pdngen left out where the macro grid's halo edge lay on a rail (runs/r11);
   the macro grid's halo is now 0.54 um, and the hold margin of the tree and
-  route stages is 20 ps. The partition is being routed again with both;
-  until its whole sign-off run, the rows keep the r09 figures.
+  route stages is 20 ps. A build with both reached 3 router markers in its
+  eighth pass when the working window ended, so it has no routed database
+  yet; the wider margin nearly tripled the hold buffers (9,275 against
+  3,681) without moving the worst hold estimate, so it is to be judged on
+  routed timing before it stays (runs/r11). Until a whole sign-off run of a
+  new build, the rows keep the r09 figures.
 - The partition's rtl check failed inside the whole run of r10 (1,721 of
   8,798 registers' next states, through 225 RTL and 195 netlist registers
   without a partner) and passes when run alone on the same database and RTL
