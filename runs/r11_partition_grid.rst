@@ -105,6 +105,12 @@ detailed route had reached 3 markers in its eighth pass when the working
 window ended, so this build has no routed database, and the margin is to be
 judged again on its routed timing before it stays.
 
+.. image:: img/rob_partition_r11_5_place.png
+
+The placed partition of this build: the lookup RAMs are the two short
+macros at the west end of the south edge, and the rail at y = 24.84 um runs
+along their top edges.
+
 Not checked
 -----------
 

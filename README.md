@@ -116,7 +116,7 @@ Closed:
   the SLVT share. The ECO stage stops if a net loses its wire or a change is
   not a threshold swap; both stops were seen on real runs (runs/r06).
 
-Open (each has a row in `signoff/pending`):
+Open (each miss has a row in `signoff/pending`, with its figure):
 
 - The top's routing: its global route ends with overflow (6,779 in r10,
   8,334 in r13 with the chains stitched by branch), mostly on horizontal
