@@ -371,6 +371,27 @@ cross it to feed the top cells in the channels inside it, which stay on VDD.
 Bumps are placed at 50 um pitch on each rail, and VSS is common to both
 domains.
 
+The top's grid is sized for the static drop limit of the specification
+(Electrical targets), and the drop is largest at the partitions' centres,
+which are furthest from the straps above them:
+
+- M7 straps, 0.544 um wide, a VDD and VSS pair every 5.4 um over the
+  channels and every 2.16 um over the partitions, where they meet the
+  partitions' M6 straps and carry the partitions' current, which is most of
+  the block's.
+- M8 and M9 straps 2.0 um wide (the widest that the layers allow) with
+  0.4 um between them, VDD, VSS and VDD_SW side by side at a 7.2 um pitch.
+- Each bump's 16 um pad lands on the straps of its rail under it for the
+  pad's whole length, so the supply enters along that length and not at one
+  point: the feed points step one strap width along each strap over the pad.
+- The vias from M2 and M6 up to M7 stand 0.078 um apart, which keeps their
+  cuts 46 nm apart against the kit's 45 nm.
+
+A grid study on the placed top of r13, with this grid rebuilt in place of
+the earlier one (M7 pairs every 10.8 um, 1.6 um M8 and M9 straps, one feed
+point a bump), is recorded in runs/r14; the sign-off figure of this grid
+comes from the next whole run of the top.
+
 Power
 -----
 

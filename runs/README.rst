@@ -53,6 +53,7 @@ top, routed views          final, GDS       -294.6        -244.44   -216.8    14
 top, clamp copies          placement        -28.7         -0.27                          50,427     r13
 top, clamp copies          clock tree       -124.8        -2.44     -73.1                59,632     r13
 top, clamp copies          global route     -910.5        -81.76    -143.0    8,334      60,056     r13
+top, new grid, placed view placement        -156.6        -7.42                          53,794     r14
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -72,3 +73,4 @@ the detailed router's final marker count (DRC).
 * r11: the partition's VSS drop above the lookup RAMs, and the macro grid's halo (``r11_partition_grid.rst``)
 * r12: the top's final database, GDS and first whole sign-off run (``r12_top_signoff.rst``)
 * r13: the top with a clamp register at each clamp, to its global route (``r13_top_clamp.rst``)
+* r14: the top's power grid sized for the static drop, and its congestion at global route (``r14_top_grid.rst``)

@@ -15,13 +15,16 @@ def lattice(start, pitch, limit, margin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Bump positions of pollux_rob and the M9 feed points under them.")
+    parser = argparse.ArgumentParser(description="Bump positions of pollux_rob and the M9 feed points under them: "
+                                     "the pad covers each strap under it along its length, so the feed points "
+                                     "step one strap width along each strap over the pad's length.")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--switched", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"),
                         help="VDD_SW rectangle")
     parser.add_argument("--straps", required=True, help="M9 straps as built: net, x centre, y bottom, y top")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--strap-width", type=float, required=True, help="width of the M9 straps")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--toml", required=True)
     args = parser.parse_args()
@@ -50,11 +53,15 @@ def main():
     sources = defaultdict(list)
     for net, x, y in sites:
         under = sorted(strap_x for strap_x, bottom, top in straps[net]
-                       if abs(strap_x - x) <= half_pad and bottom <= y <= top)
+                       if abs(strap_x - x) <= half_pad and bottom <= y - half_pad and y + half_pad <= top)
         if not under:
-            sys.exit(f"bumps.py: no {net} strap on M9 under the bump at ({x}, {y})")
+            sys.exit(f"bumps.py: no {net} strap on M9 runs the length of the pad at ({x}, {y})")
         bumps.append((net, x, y, under))
-        sources[net].extend((strap_x, y) for strap_x in under)
+        # the pad covers each strap under it for its whole length: one feed point for each strap width
+        steps = int(round(args.pad / args.strap_width))
+        offsets = [-half_pad + args.strap_width * (k + 0.5) for k in range(steps)]
+        for strap_x in under:
+            sources[net].extend((strap_x, y + offset) for offset in offsets)
 
     with open(args.csv, "w") as out:
         out.write("net,bump_x_um,bump_y_um,strap_x_um\n")

@@ -11,26 +11,30 @@ check_isolation $block
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # top grid
-# Rails on M1 and M2 feed the channel cells and climb straight to the M7 straps. M8 and M9 carry
-# VDD, VSS and VDD_SW side by side. VDD_SW is cut back to its rectangle below.
+# Rails on M1 and M2 feed the channel cells and climb straight to the M7 straps, a pair every 5.4 um.
+# M8 and M9 carry VDD, VSS and VDD_SW side by side at 7.2 um, each strap as wide as the layer allows
+# (2.0 um), since the drop from the bumps to the partitions' centres is mostly in them and in M7.
+# VDD_SW is cut back to its rectangle below.
+set strap_width 2.0
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 7.2 -spacing 0.8 -offset 1.0 -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 7.2 -spacing 0.8 -offset 1.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -spacing 2.156 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width $strap_width -pitch 7.2 -spacing 0.4 -offset 1.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch 7.2 -spacing 0.4 -offset 1.0 -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # default via arrays between M8 and M9 break the gds wire rules
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
-# Every partition brings VDD and VSS on M6. M7 straps over the whole outline join them to M8, on the
-# net that the instance's own VDD pin is connected to.
+# Every partition brings VDD and VSS on M6. M7 straps over the whole outline, a pair every 2.16 um, join
+# them to M8, on the net that the instance's own VDD pin is connected to. The partitions draw most of
+# the current, and their centres are the furthest from the straps above.
 define_pdn_grid -macro -name partitions -instances $partitions -grid_over_boundary -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 2.16 -spacing 0.536 -offset 2.0
 # default V6 arrays break the via spacing rule
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
@@ -79,7 +83,8 @@ foreach swire [$switched_net getSWires] {
 
 # bumps
 # Each rail has its own bumps at a 50 um pitch. The bump list and signoff's feed points (every M9 strap of
-# the rail under the 16 um pad) are derived from the straps as built.
+# the rail under the 16 um pad, one point for each strap width along the pad) are derived from the straps
+# as built.
 set strap_file $build_dir/m9_straps.txt
 set strap_channel [open $strap_file w]
 foreach net {VDD VDD_SW VSS} {
@@ -97,11 +102,12 @@ set die [$block getDieArea]
 exec python3 scripts/bumps.py \
   --die [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] \
   --switched {*}[lmap value [list $switched_x0 $switched_y0 $switched_x1 $switched_y1] {ord::dbu_to_microns $value}] \
-  --straps $strap_file --csv $build_dir/bumps.csv --toml $build_dir/power_sources.toml >@ stdout
+  --strap-width $strap_width --straps $strap_file --csv $build_dir/bumps.csv --toml $build_dir/power_sources.toml >@ stdout
 
-# one supply pin on M9 over each feed point
+# one supply pin on M9 on each strap under a pad, the strap's width by the pad's length
 set m9 [[ord::get_db_tech] findLayer M9]
-set half_strap [expr {[ord::microns_to_dbu 1.6] / 2}]
+set half_strap [expr {[ord::microns_to_dbu $strap_width] / 2}]
+set half_pad [expr {[ord::microns_to_dbu 16.0] / 2}]
 foreach net_name {VDD VDD_SW VSS} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
@@ -115,8 +121,8 @@ while {[gets $bump_channel line] >= 0} {
   set center_x [ord::microns_to_dbu $strap_x]
   set center_y [ord::microns_to_dbu $bump_y]
   set pin [odb::dbBPin_create [$block findBTerm $net_name]]
-  odb::dbBox_create $pin $m9 [expr {$center_x - $half_strap}] [expr {$center_y - $half_strap}] \
-    [expr {$center_x + $half_strap}] [expr {$center_y + $half_strap}]
+  odb::dbBox_create $pin $m9 [expr {$center_x - $half_strap}] [expr {$center_y - $half_pad}] \
+    [expr {$center_x + $half_strap}] [expr {$center_y + $half_pad}]
   $pin setPlacementStatus FIRM
 }
 close $bump_channel

@@ -31,7 +31,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/1_synth
 	  yosys -q -c flow/pollux_rob/synth.tcl -l $(TOP_LOGS)/1_synth.log
 
 # floorplan, partitions, keep-out, pins and scan flops
-$(TOP_STAMPS)/2_floorplan: $(TOP_DIR)/1_synth.v flow-force
+$(TOP_STAMPS)/2_floorplan: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) flow-force
 	@$(FLOW_STAMP) $@ $< $(TOP_VIEWS) $(TOP_LOAD) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
 	  flow/pollux_rob/floorplan.tcl flow/pollux_rob/macros.tcl flow/pollux_rob/pins.tcl
 

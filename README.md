@@ -40,7 +40,9 @@ from the flow of commit `252544d`; its build on the routed partition's views
 whole sign-off run (r12) from the flow and configuration of `a059bc0`, with
 flat timing and the own simulations run by the scripts of `cc3075d`. The top
 of r13 comes from the flow of commit `baa2e6a`, the partition's grid analysis
-of r11 from that of `a29ff05`. The bench, coverage and mutant figures come
+of r11 from that of `a29ff05`. The top's grid of r14, and its placement on views of the placed
+partition, come from the flow of the commit that adds runs/r14 (the grid
+study's own figures are estimates from scripts that were not kept). The bench, coverage and mutant figures come
 from the testbench of commit `3dc4101` (top mutants and coverage from that of
 `a18b028`, r12's run from that of `a059bc0`). Timing is at SS (0.63 V, 100 C)
 with 5% derates, 25 ps setup uncertainty and 8 ps hold uncertainty; hold is
@@ -65,7 +67,7 @@ is an estimate.
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD within its share, VSS 1.36% (sign-off of r09's partition, r10), caused by via stacks left out at the macro grid's halo edge and mended in the flow (0.52% in OpenROAD's own analysis, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) | sign-off (r10, r12), runs/r11 |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD within its share, VSS 1.36% (sign-off of r09's partition, r10), caused by via stacks left out at the macro grid's halo edge and mended in the flow (0.52% in OpenROAD's own analysis, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) on the earlier grid; the new grid is estimated at 1.61%, 1.43% and 1.97% by a study, not yet by sign-off (r14) | sign-off (r10, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes when run alone on the routed database of r09 (9,020 of 9,020 registers, 105 s), after failing inside the loaded whole run of r10 (1,721 of 8,798); top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow | runs/r10, r12, r13 |
 
@@ -107,6 +109,8 @@ Closed:
   chains of the routed top netlist, with the clamps closed while test_mode
   is low, and the four-state simulation with `VDD_SW` off passes on it
   (2,400 descriptors in order, nothing unknown past a clamp).
+- `make -j5 ci` ran in 1,158 s (19.3 minutes) on a clean checkout at the
+  landing of `0f9c7e6`, within the 20-minute aim.
 - The UPF is read in the top's grid stage: its domains drive the supply
   connections, and its isolation rule is held to the clamps (`make upf-bad`
   shows a failing copy).
@@ -122,7 +126,12 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   8,334 in r13 with the chains stitched by branch), mostly on horizontal
   edges over the partitions, along the keep-out, in the centre channel and
   in the spine, and its detailed route stopped after two passes with 14,188
-  markers. Sign-off therefore fails routing (37 of 41 rule items), drc (22
+  markers. On the new grid's placement a diagnostic global route ended
+  at 53,305, nearly all of it on routes across the keep-out, whose routing
+  blockage covers M1 to M7: the centre row merge and the final merge's row
+  buffers spread down into the spine above the keep-out, which global
+  placement also fills with the cells that it leaves in the keep-out
+  (runs/r14). Sign-off therefore fails routing (37 of 41 rule items), drc (22
   of 25) and lvs (409 shorts), and the slew, port-skew and timing misses
   below ride on detoured wires.
 - The top's timing: setup -294.6 ps and hold -216.8 ps at SS in sign-off
@@ -133,16 +142,19 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   is 87.2 ps against 41.7 ps, and 1,480 pins exceed the slew limit because
   the top did no repair after its global route, which the flow now does.
 - The top's static drop: VDD 4.67%, VDD_SW 5.43% and VSS 4.05% against
-  1.8%, each worst on a partition's centre line (r12). The command draws a
-  partition's current at the midpoint of each M6 pin shape, and most of the
-  VDD and VDD_SW figures is the run along those narrow pins; with lossless
-  pins OpenROAD reads 0.59%, 1.25% and 1.10% on the same grid. An own
-  analysis that spreads the current along the pins is still to be written. The run
-  with `VDD_SW` off (`signoff/pollux_rob_sw_off.toml`) reads VDD at 4.68%.
-  Its macro power applies to every `rob_partition` instance alike, so
-  partitions 4 to 7 still draw their 45 mW in it, and its `VDD_SW` and VSS
-  figures describe the rail on; this is a limit of the command, and no own
-  check stands in for the rail-off case yet.
+  1.8%, each worst near a partition's centre (r12). The grid is now sized
+  for it (runs/r14): M7 pairs every 2.16 um over the partitions and 5.4 um
+  elsewhere, 2.0 um M8 and M9 straps, the vias up to M7 at a 0.078 um cut
+  pitch for the V6 spacing markers of r12, and feed points along each
+  bump's 16 um pad. A study on the placed top of r13 estimated VDD 1.61%,
+  VDD_SW 1.43% and VSS 1.97% for it; VSS would still miss, and the grid's
+  sign-off figures wait for the next whole run of the top, which has not
+  been made. The run with `VDD_SW` off (`signoff/pollux_rob_sw_off.toml`)
+  reads VDD at 4.68% on the r12 grid. Its macro power applies to every
+  `rob_partition` instance alike, so partitions 4 to 7 still draw their
+  45 mW in it, and its `VDD_SW` and VSS figures describe the rail on; this
+  is a limit of the command, and no own check stands in for the rail-off
+  case yet.
 - The partition's hold (-8.8 ps at SS, -9.7 ps at TT, -9.3 ps at FF on input
   port flops and a chain's first flop) and its VSS drop (1.36% against 0.6%)
   on the routed partition of r09. The drop came from 62 VSS via stacks that
@@ -178,12 +190,6 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   bench, which does not count at a release; its own bench gives the workload
   run alone (14 of 30), since gatesim repeats every run on eight copies of
   the partition netlist.
-- `make ci` took 73 minutes (4,356 s) at the landing of `6252f5c` and 77
-  minutes at the last one, against the 20-minute aim. The bench's build,
-  which every bench, coverage and mutant run repeats, is now about 15 times
-  faster; the partition's flow through global placement (about 22 minutes)
-  then sets the length.
-
 ## Checks the project writes
 
 `signoff run` is the sign-off. The project's own scripts stand in only where
