@@ -292,6 +292,16 @@ climbs and drops from there to the north margin and the spine on vertical
 layers. The final merge, egress and handle return sit in the east margin.
 The channels, margins and trunks are all on VDD.
 
+As built (runs/r15), the centre row merge is held in a band along the top
+of the centre channel by a placement region, since unconstrained it
+followed the final merge down into the spine and its nets crossed the
+keep-out. The final merge does not fit the east margin at this size (3,763
+cells, 1,231 um2 of flops, in a margin 9.7 um wide): a region that holds it
+there leaves its own logic no room and global placement does not converge,
+so it settles in the top block area and the spine, with the egress and
+handle return pins still on the east edge. The south row merge sits in the
+spine and the top block area.
+
 Pins
 ~~~~
 

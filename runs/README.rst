@@ -54,11 +54,16 @@ top, clamp copies          placement        -28.7         -0.27                 
 top, clamp copies          clock tree       -124.8        -2.44     -73.1                59,632     r13
 top, clamp copies          global route     -910.5        -81.76    -143.0    8,334      60,056     r13
 top, new grid, placed view placement        -156.6        -7.42                          53,794     r14
+top, earlier grid, same    placement        -362.5        -9.82               42,114 GR  53,451     r15
+top, centre row band       placement        -120.3        -11.63              9,211 GR   52,268     r15
+partition, mended grid     routed, GDS      -1.3          -0.003    -10.4     0 DRC      114,087    r16
+partition, mended grid     sign-off         -1.24         -0.001    -14.3                           r16
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
-global placement), the weighted congestion that global placement reports, or
-the detailed router's final marker count (DRC).
+global placement), the weighted congestion that global placement reports,
+the global router's total overflow (GR, from ``scripts/route_probe.tcl`` on
+the placed database), or the detailed router's final marker count (DRC).
 
 * r01: first synthesis and the window depth (``r01_first_synthesis.rst``)
 * r02: partition placement (``r02_partition_place.rst``)
@@ -74,3 +79,5 @@ the detailed router's final marker count (DRC).
 * r12: the top's final database, GDS and first whole sign-off run (``r12_top_signoff.rst``)
 * r13: the top with a clamp register at each clamp, to its global route (``r13_top_clamp.rst``)
 * r14: the top's power grid sized for the static drop, and its congestion at global route (``r14_top_grid.rst``)
+* r15: the centre row merge held in its trunk, and the top's congestion before the clock tree (``r15_top_row_merge.rst``)
+* r16: the partition on the mended grid, routed and judged whole (``r16_partition_signoff.rst``)

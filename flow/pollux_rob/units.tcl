@@ -29,6 +29,7 @@ set members {
   u_clamp5 {u_clamp5.*}
   u_clamp6 {u_clamp6.*}
   u_clamp7 {u_clamp7.*}
+  u_row_centre {u_row_centre.*}
 }
 set member_insts {}
 dict for {name patterns} $members {
@@ -75,6 +76,28 @@ set x1 [expr {[[partition_box u_part3] xMin] - $clear}]
 set centre_y [expr {([$die yMin] + [lindex $spine_band 0]) / 2}]
 set half_height [expr {int($region_area(control) / ($x1 - $x0) / 2)}]
 dict set regions control [list $x0 [expr {$centre_y - $half_height}] $x1 [expr {$centre_y + $half_height}]]
+
+# the centre row merge, in the centre channel
+# The plan puts each row merge in the trunk of its row, and has the spine above the keep-out carry only
+# the bus to partition 3 and partition 2's stream. The final merge is too large for the east margin at
+# this size and settles in the top block area; unconstrained, the centre row merge followed it down into
+# the spine around partition 6, and its nets and those of partition 1's stream crossed the keep-out,
+# whose routing blockage covers M1 to M7 (runs/r14, r15). Its band runs the length of the channel at
+# the height that its flops take at half density, on the side away from the partition pins, so that the
+# clamps and the bus keep the rows along the pins; it has almost no unnamed logic. Regions that took a
+# whole margin or several trunks (the final merge in the east margin, bands for all three merges) left
+# the other cells too little room, and global placement did not converge (runs/r15).
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set trunk_x0 $west_edge
+set trunk_x1 [[partition_box u_part7] xMax]
+set band [expr {int(ceil(double($region_area(u_row_centre)) / ($trunk_x1 - $trunk_x0) / $row_height)) * $row_height}]
+set y1 [expr {[lindex $centre_band 1] - $clear}]
+set y0 [expr {$y1 - $band}]
+if {$y0 < [lindex $centre_band 0] + $clear + $clamp_depth} {
+  error "units: the centre row merge needs [ord::dbu_to_microns $band] um of the centre channel above the clamps"
+}
+dict set regions u_row_centre [list $trunk_x0 $y0 $trunk_x1 $y1]
 
 dict for {name box} $regions {
   set region [odb::dbRegion_create $block $name]

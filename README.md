@@ -16,16 +16,16 @@ The design is **not signed off**. The partition's RTL is frozen (commit
 `e1dfc89`) with the outline that the plan derives from it; the top's RTL
 changed once after the freeze, at commit `64ca66f`, when each clamp got its
 own copy of the clamp register (the plan, RTL freeze). Both levels now have
-a routed database, a GDS and a whole sign-off run, and both runs fail: the
-partition (routed in r09, judged in r10) on hold by under 10 ps and on its
-VSS drop, the top (routed in r10, taken to GDS and judged in r12) on the
-misses of a detailed route that stopped after two passes on an overflowed
-global route. The cause of the partition's VSS drop is found and mended
-in the flow (runs/r11); a build with it, and with a wider hold margin that
-did not move the worst hold estimate, reached 3 router markers but not its
-final stages in this working window. The top with the clamp copies and its
-chains stitched by clock branch (runs/r13) is built to its global route. The open items are listed below
-and in `signoff/pending`.
+a routed database, a GDS and a whole sign-off run, and both runs fail. The
+partition on the mended grid (runs/r16) passes every check but slack: setup
+misses by 1.24 ps on one endpoint and hold by up to 14.3 ps on scan and
+input port flops; its VSS drop is closed (0.27%). The top (routed in r10,
+taken to GDS and judged in r12) fails on the misses of a detailed route that
+stopped after two passes on an overflowed global route. Its grid is now
+sized for the static drop (runs/r14), and holding the centre row merge in
+its trunk takes the placed top's global route from 53,305 to 9,211 overflow
+(runs/r15); that top has not been routed yet. The open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -42,7 +42,11 @@ flat timing and the own simulations run by the scripts of `cc3075d`. The top
 of r13 comes from the flow of commit `baa2e6a`, the partition's grid analysis
 of r11 from that of `a29ff05`. The top's grid of r14, and its placement on views of the placed
 partition, come from the flow of the commit that adds runs/r14 (the grid
-study's own figures are estimates from scripts that were not kept). The bench, coverage and mutant figures come
+study's own figures are estimates from scripts that were not kept). The
+placement study of r15 comes from the flows of `0f9c7e6` (g0), `443e6c6`
+(t0) and the commit that adds runs/r15 (m4), with the probe and zone
+scripts of that commit. The partition of r16 comes from the flow of
+`0f9c7e6`, judged whole by `signoff run` with `--record`. The bench, coverage and mutant figures come
 from the testbench of commit `3dc4101` (top mutants and coverage from that of
 `a18b028`, r12's run from that of `a059bc0`). Timing is at SS (0.63 V, 100 C)
 with 5% derates, 25 ps setup uncertainty and 8 ps hold uncertainty; hold is
@@ -56,7 +60,7 @@ is an estimate.
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
 | partition setup at placement | WNS within 5% of 833 ps | -0.3 ps | runs/r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13) | runs/r09, r10, r13 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | setup met in sign-off (+6.4 ps); hold -8.8 ps at SS, -9.7 ps at TT and -9.3 ps at FF, on 16, 9 and 32 endpoints; the flow now repairs hold to 20 ps | runs/r09, sign-off (r10) |
+| partition setup and hold, routed and extracted | 0 at SS and FF | sign-off of r16: setup -1.24 ps at SS on one endpoint; hold -14.3 ps at SS, -11.2 ps at TT and -12.4 ps at FF, on 70, 22 and 96 endpoints (r09 with a 10 ps margin: setup +6.4 ps, hold -8.8, -9.7 and -9.3 ps) | sign-off (r16; r10) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13) | runs/r10, r13 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF; hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists: setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off and flat timing (r12) |
 | partition size | about 24,000 instances | 46,466 cells at synthesis, 55,458 routed without fill | runs/r08, r09 |
@@ -67,9 +71,9 @@ is an estimate.
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD within its share, VSS 1.36% (sign-off of r09's partition, r10), caused by via stacks left out at the macro grid's halo edge and mended in the flow (0.52% in OpenROAD's own analysis, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) on the earlier grid; the new grid is estimated at 1.61%, 1.43% and 1.97% by a study, not yet by sign-off (r14) | sign-off (r10, r12), runs/r11, r14 |
-| partition and top against their RTL | every register's next state | partition: passes when run alone on the routed database of r09 (9,020 of 9,020 registers, 105 s), after failing inside the loaded whole run of r10 (1,721 of 8,798); top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
-| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow | runs/r10, r12, r13 |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) on the earlier grid; the new grid is estimated at 1.61%, 1.43% and 1.97% by a study, not yet by sign-off (r14) | sign-off (r16, r12), runs/r11, r14 |
+| partition and top against their RTL | every register's next state | partition: passes in the whole run of r16 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
+| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk (r15) | runs/r10, r12, r13, r15 |
 
 ## Status
 
@@ -93,9 +97,9 @@ Closed:
   The top's one change after the freeze, a clamp register at each clamp
   (commit `64ca66f`), leaves the outline as it is.
 - The partition runs from RTL to GDS, and its whole sign-off run on the
-  routed partition of r09 (runs/r10) passes every check but slack (hold)
-  and ir, and rtl, which failed in that run and passes when run alone on the
-  same database (below).
+  mended grid (runs/r16, recorded in `runs/signoff.csv`) passes every check
+  but slack, ir and rtl included. The static drop of the partition is
+  closed: VDD 0.36%, VSS 0.27% against its 0.6% share.
 - The top runs from RTL to GDS (runs/r12): the routed top of r10 went
   through the ECO and final stages (131,726 fill cells) to a 195 MB GDS, and
   the floorplan and scan check passes on both routed databases. Its whole
@@ -126,12 +130,18 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   8,334 in r13 with the chains stitched by branch), mostly on horizontal
   edges over the partitions, along the keep-out, in the centre channel and
   in the spine, and its detailed route stopped after two passes with 14,188
-  markers. On the new grid's placement a diagnostic global route ended
-  at 53,305, nearly all of it on routes across the keep-out, whose routing
-  blockage covers M1 to M7: the centre row merge and the final merge's row
-  buffers spread down into the spine above the keep-out, which global
-  placement also fills with the cells that it leaves in the keep-out
-  (runs/r14). Sign-off therefore fails routing (37 of 41 rule items), drc (22
+  markers. On the new grid's placement the global route (with the flow's
+  settings, before the tree) ends at 53,305, nearly all of it on routes
+  across the keep-out, whose routing blockage covers M1 to M7; the earlier
+  grid ends at 42,114 on the same placement flow, so the placement, not the
+  grid, is the main cause (runs/r15). The final merge settles in the top
+  block area and drew the centre row merge down into the spine above the
+  keep-out. The centre row merge now has a band in the centre channel,
+  which takes the placed top's global route to 9,211; what remains lies
+  on the spine above the keep-out and across it, where the final and south
+  row merges now sit (runs/r15). A band for the final merge in the east
+  margin, or bands for all three merges, stopped global placement from
+  converging. Sign-off therefore fails routing (37 of 41 rule items), drc (22
   of 25) and lvs (409 shorts), and the slew, port-skew and timing misses
   below ride on detoured wires.
 - The top's timing: setup -294.6 ps and hold -216.8 ps at SS in sign-off
@@ -155,25 +165,19 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   45 mW in it, and its `VDD_SW` and VSS figures describe the rail on; this
   is a limit of the command, and no own check stands in for the rail-off
   case yet.
-- The partition's hold (-8.8 ps at SS, -9.7 ps at TT, -9.3 ps at FF on input
-  port flops and a chain's first flop) and its VSS drop (1.36% against 0.6%)
-  on the routed partition of r09. The drop came from 62 VSS via stacks that
-  pdngen left out where the macro grid's halo edge lay on a rail (runs/r11);
-  the macro grid's halo is now 0.54 um, and the hold margin of the tree and
-  route stages is 20 ps. A build with both reached 3 router markers in its
-  eighth pass when the working window ended, so it has no routed database
-  yet; the wider margin nearly tripled the hold buffers (9,275 against
-  3,681) without moving the worst hold estimate, so it is to be judged on
-  routed timing before it stays (runs/r11). Until a whole sign-off run of a
-  new build, the rows keep the r09 figures.
-- The partition's rtl check failed inside the whole run of r10 (1,721 of
-  8,798 registers' next states, through 225 RTL and 195 netlist registers
-  without a partner) and passes when run alone on the same database and RTL
-  (9,020 of 9,020 registers, 105 s), as it did in an earlier whole run of
-  r09's partition. The difference was not reproduced; synthesis merges 30
-  flops with equal inputs (`through_data[47:28]` into `return_handle`, for
-  one), which leaves their pairing to the check's search rather than to
-  names. The top's levels check waits for the partition's whole run to pass.
+- The partition's timing (runs/r16): setup misses by 1.24 ps on one
+  endpoint, and hold by 14.3 ps at SS, 11.2 ps at TT and 12.4 ps at FF on
+  `scan_in[1]` into a chain's first flop and on input port flops behind
+  their port buffers. The 20 ps hold margin of the tree and route stages
+  nearly tripled the hold buffers (9,275 against 3,681) and did not mend
+  these endpoints: the flow's repair saw them (-6.8 ps in its estimate) and
+  stopped short, for a reason not yet found. The margin stays until that
+  is understood. The top's levels check waits for the partition's whole
+  run to pass.
+- The partition's rtl check, which had failed inside the whole run of r10
+  (1,721 of 8,798 registers' next states) and passed alone on the same
+  database, passes inside the whole run of r16; the difference of r10 was
+  not reproduced.
 - The first whole run of the top was made without `--record`, so
   `runs/signoff.csv` has no row for it yet.
 - The top's mutant check passes its bar and leaves five survivors. The
