@@ -56,6 +56,10 @@ top, clamp copies          global route     -910.5        -81.76    -143.0    8,
 top, new grid, placed view placement        -156.6        -7.42                          53,794     r14
 top, earlier grid, same    placement        -362.5        -9.82               42,114 GR  53,451     r15
 top, centre row band       placement        -120.3        -11.63              9,211 GR   52,268     r15
+top, merges in block area  placement        -50.4         -2.09               14,455 GR  50,653     r15
+top, band, routed views    placement        -295.6        -27.07                         53,563     r15
+top, band, routed views    clock tree       -398.9        -149.61   -155.7               61,009     r15
+top, band, routed views    global route     -719.9        -260.48             61,185     61,707     r15
 partition, mended grid     routed, GDS      -1.3          -0.003    -10.4     0 DRC      114,087    r16
 partition, mended grid     sign-off         -1.24         -0.001    -14.3                           r16
 ========================== ================ ============= ========= ========= ========== ========== ============

@@ -44,7 +44,7 @@ t0   the new grid (r14)                                         ``443e6c6``
 b1   t0 with bands for the north and centre row merges in their not kept
      trunks and the final merge in the east margin
 m3   t0 with the final merge alone in the east margin           not kept
-m4   t0 with the centre row merge alone in a band in the        this commit
+m4   t0 with the centre row merge alone in a band in the        ``bd7ae63``
      centre channel
 ==== ========================================================== ===========
 
@@ -155,5 +155,57 @@ the keep-out without taking a whole margin, for example a band for the
 south row merge in the top block area. The TNS at placement is worse than
 t0's (-11.6 against -7.4 ns, WNS better); these views carry no clock
 latency, so the timing is judged again on the routed partition's views.
+
+A further build, m5, kept m4's band and put the final merge and the south
+row merge in bands of their own in the top block area, at half density of
+their flops under the spine (85.8 x 31.9 um and, under the control block's
+band, 85.8 x 22.7 um). Global placement converged (overflow 0.099, 8.85e5
+um), every merge cell landed in its band, and the spine above the keep-out
+kept only 149 cells. Placement timing improved to -50.4 ps (TNS -2.09 ns,
+50,653 instances) and the probe's wire to 1,165,693 um, but its overflow
+rose to 14,455 (M4 11,585), 9,759 of it horizontal in the keep-out with 12
+in the spine above it. The keep-out's entries come from 68 nets, nearly
+all from placement's repair buffers on partition 2's stream into the south
+row merge: partition 2's pins lie at y = 105.84 um, below the keep-out's
+top at 109.44 um, so the straight path to the block area crosses the
+keep-out, and the router's ten rounds leave those nets there rather than
+lifting them into the spine. A last build, m6, swapped the two bands (the south row
+merge directly under the spine, the final merge under the control block's
+band): placement -122.7 ps (TNS -13.04 ns, 51,499 instances), probe
+overflow 10,537 (M2 5,183, M4 4,034, M6 1,244) and 1,326,674 um of wire.
+Neither m5 nor m6 beats m4 on overflow, and both are recorded here and not
+kept; the flow keeps m4.
+
+m4 on the routed partition's views
+----------------------------------
+
+The flow of ``bd7ae63`` was then run through its global route on the
+views of the routed partition of r16 (``make
+build/pollux_rob/7_route_global.odb``, four threads, the tree and route
+on eight):
+
+========================== ========= ========= ========= ========== ============
+Stage                      WNS (ps)  TNS (ns)  Hold (ps) Instances  Overflow
+========================== ========= ========= ========= ========== ============
+global placement           -41.1     -0.75               49,492
+placement                  -295.6    -27.07              53,563
+clock tree                 -398.9    -149.61   -155.7    61,009
+global route               -719.9    -260.48             61,707     61,185
+========================== ========= ========= ========= ========== ============
+
+The worst placement path is inside the final merge, from a row buffer's
+read slot through the select's buffer tree to an egress data register
+(1,074.7 ps of arrival against 779.1 ps), with the merge spread over the
+spine, the top block area and the east margin. The tree's hold repair
+inserted 2,906 buffers and the tree's skew reached 465.5 ps between a row
+buffer's registers and its clock gate, as in r10. The global route after
+the tree ended at 61,185 (M2 31,754, M4 15,758, M6 11,117); by zone,
+8,947 / 975 in the keep-out, 1,897 / 712 over the partitions, 763 / 4 on
+the spine above the keep-out and 492 / 794 on the rest of the spine. So
+the probe's 9,211 before the tree does not hold once the tree, its hold
+buffers and the routed partition's views are in: the top is not ready for
+a detailed route, and r13's 8,334 on its views and grid is not reached.
+Which of the three (the grid, the views or the tree) adds the most was not
+separated in this working window.
 
 .. image:: img/pollux_rob_r15_5_place.png

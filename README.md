@@ -24,7 +24,9 @@ taken to GDS and judged in r12) fails on the misses of a detailed route that
 stopped after two passes on an overflowed global route. Its grid is now
 sized for the static drop (runs/r14), and holding the centre row merge in
 its trunk takes the placed top's global route from 53,305 to 9,211 overflow
-(runs/r15); that top has not been routed yet. The open items are listed
+before the tree (runs/r15); after the tree, on the routed partition's
+views, the global route still ends at 61,185, so that top has not been
+routed in detail. The open items are listed
 below and in `signoff/pending`.
 
 ## Targets and results
@@ -41,11 +43,11 @@ whole sign-off run (r12) from the flow and configuration of `a059bc0`, with
 flat timing and the own simulations run by the scripts of `cc3075d`. The top
 of r13 comes from the flow of commit `baa2e6a`, the partition's grid analysis
 of r11 from that of `a29ff05`. The top's grid of r14, and its placement on views of the placed
-partition, come from the flow of the commit that adds runs/r14 (the grid
+partition, come from the flow of `443e6c6` (the grid
 study's own figures are estimates from scripts that were not kept). The
 placement study of r15 comes from the flows of `0f9c7e6` (g0), `443e6c6`
-(t0) and the commit that adds runs/r15 (m4), with the probe and zone
-scripts of that commit. The partition of r16 comes from the flow of
+(t0) and `bd7ae63` (m4, and its build on the routed partition's views),
+with the probe and zone scripts of `bd7ae63`. The partition of r16 comes from the flow of
 `0f9c7e6`, judged whole by `signoff run` with `--record`. The bench, coverage and mutant figures come
 from the testbench of commit `3dc4101` (top mutants and coverage from that of
 `a18b028`, r12's run from that of `a059bc0`). Timing is at SS (0.63 V, 100 C)
@@ -73,7 +75,7 @@ is an estimate.
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 4.67%, VDD_SW 5.43%, VSS 4.05% (r12) on the earlier grid; the new grid is estimated at 1.61%, 1.43% and 1.97% by a study, not yet by sign-off (r14) | sign-off (r16, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole run of r16 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
-| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk (r15) | runs/r10, r12, r13, r15 |
+| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15) | runs/r10, r12, r13, r15 |
 
 ## Status
 
@@ -137,9 +139,13 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   grid, is the main cause (runs/r15). The final merge settles in the top
   block area and drew the centre row merge down into the spine above the
   keep-out. The centre row merge now has a band in the centre channel,
-  which takes the placed top's global route to 9,211; what remains lies
-  on the spine above the keep-out and across it, where the final and south
-  row merges now sit (runs/r15). A band for the final merge in the east
+  which takes the placed top's global route to 9,211 before the tree; what
+  remains lies on the spine above the keep-out and across it, where the
+  final and south row merges now sit. Built on through the tree on the
+  routed partition's views, the same flow ends its global route at 61,185
+  (keep-out 8,947 horizontal, over the partitions 1,897, spine 1,286), with
+  setup at -398.9 ps and hold at -155.7 ps after the tree; which of the grid,
+  the views and the tree adds most was not separated (runs/r15). A band for the final merge in the east
   margin, or bands for all three merges, stopped global placement from
   converging. Sign-off therefore fails routing (37 of 41 rule items), drc (22
   of 25) and lvs (409 shorts), and the slew, port-skew and timing misses
