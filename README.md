@@ -208,6 +208,12 @@ and scan check (utilisation, keep-out, pin sides, macro orientation, chains,
 routing layers, SLVT share), flat timing across both levels, and the IR
 configuration with `VDD_SW` off, which is run by the command itself.
 
+Two diagnostic scripts judge nothing and only measure the top's placement:
+`scripts/route_probe.tcl` routes a placed database globally with the
+level's routing settings, and `scripts/zones.tcl` counts each unit's cells
+and a congestion report's overflow by trunk and margin (it stops on a
+report line that it cannot read, which was seen on a damaged report).
+
 ## Building
 
 The project needs these installed tools: the `signoff` command (the
