@@ -208,4 +208,13 @@ a detailed route, and r13's 8,334 on its views and grid is not reached.
 Which of the three (the grid, the views or the tree) adds the most was not
 separated in this working window.
 
+Routing usage of that global route (``make
+build/pollux_rob/reports/7_route_global.png``; the keep-out is the dark
+block at the south; the partitions, whose M1 to M6 the top cannot use,
+show as full):
+
+.. image:: img/pollux_rob_r15_7_route_global_congestion.png
+
+The placement of m4 on the placed partition's views:
+
 .. image:: img/pollux_rob_r15_5_place.png
