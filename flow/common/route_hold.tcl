@@ -15,7 +15,9 @@ if {![info exists hold_buffers]} {
   set hold_buffers 0
 }
 if {!$hold_buffers} {
+  # file copy keeps the source's date, which would leave the copy older than the stage's stamp
   file copy -force $build_dir/8_route.odb $build_dir/8_hold.odb
+  file mtime $build_dir/8_hold.odb [clock seconds]
   puts "hold buffers: none at this level"
   exit
 }
