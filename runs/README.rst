@@ -105,3 +105,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r17: the final and south row merges held in the top block area (``r17_top_merge_bands.rst``)
 * r18: port path hold and the last setup miss of r16, by threshold swaps (``r18_partition_hold_eco.rst``)
 * r19: hold buffers on the partition's input port paths, routed with the rest (``r19_partition_hold_buffers.rst``)
+* r20: the top routed on the views of the signed-off partition, and judged whole (``r20_top_on_r19.rst``)

@@ -10,7 +10,7 @@ table in two SRAMs and the context state in a register file. Duplicates,
 overruns and descriptors that find no context return their buffer handle.
 Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
-![routed top, r17](runs/img/pollux_rob_r17_9_final.png)
+![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
 
 The design is **not signed off**. The partition's RTL is frozen (commit
 `e1dfc89`) with the outline that the plan derives from it; the top's RTL
@@ -21,9 +21,12 @@ signed off: with hold buffers on its input port paths, chosen on the
 routed database and routed with the rest, and an ECO that chooses each
 port path's flavours again after any clock leaf swap, its whole run ends
 `SIGNOFF PASS` (runs/r19: setup +2.2 ps at SS, hold +1.0 ps at FF). The
-top's run does not pass, and the top built on the views of that partition
-has reached only its global route (-384.9 ps, 6,334 overflow, flow of
-`d289cd9`). The top was routed again in r17. With the final and south row merges held in
+top built on the views of that partition (runs/r20, flow of `d289cd9`) was
+routed and judged whole with `--record`: its levels check now passes its
+partition item, and routing, ir, drc, lvs, slack, clocks and electrical
+stay open (setup -300.6 ps, hold -203.7 ps at SS, 20,962 routing
+violations, VSS drop 1.98%). The top was first routed with its merges in
+bands in r17. With the final and south row merges held in
 the top block area and the cells that global placement leaves in the
 keep-out moved toward their connections, its global route after the tree
 falls from 61,185 to 7,369 overflow on the routed partition's views, and the
@@ -55,7 +58,7 @@ placement study of r15 comes from the flows of `0f9c7e6` (g0), `443e6c6`
 (t0) and `bd7ae63` (m4, and its build on the routed partition's views),
 with the probe and zone scripts of `bd7ae63`. The partition of r16 comes from the flow of
 `0f9c7e6`, judged whole by `signoff run` with `--record`. The top of r17 comes from the flow of `ef200ff`, on
-the views of the partition of r16, and its sign-off groups were run with the configuration of `7b940d6`, its whole sign-off run with `--record` and the floorplan check's `switched_rails` item with those of `df637cb` and of this commit; the partition's ECO of r18 and its whole sign-off run with `--record` come from commit `4f1a055`; the partition of r19 (its hold buffer stage, ECO, final stages and whole sign-off run with `--record`) from the flow and configuration of commit `f3dc8a7`, on the routed partition of r16 (the ECO stage, run again with that commit's code, chose the same 176 swaps). The bench, coverage and mutant figures come
+the views of the partition of r16, and its sign-off groups were run with the configuration of `7b940d6`, its whole sign-off run with `--record` and the floorplan check's `switched_rails` item with those of `df637cb` and of this commit; the partition's ECO of r18 and its whole sign-off run with `--record` come from commit `4f1a055`; the partition of r19 (its hold buffer stage, ECO, final stages and whole sign-off run with `--record`) from the flow and configuration of commit `f3dc8a7`, on the routed partition of r16 (the ECO stage, run again with that commit's code, chose the same 176 swaps). The top of r20 comes from the flow of `d289cd9` on the views of the partition of r19, through its detailed route, final stages and GDS; its whole sign-off run with `--record`, the `VDD_SW`-off configuration and the own scripts (flat timing, floorplan check, scan shift, four-state simulations) were run with the configuration and scripts of that commit. The bench, coverage and mutant figures come
 from the testbench of commit `3dc4101` (top mutants and coverage from that of
 `a18b028`, r12's run from that of `a059bc0`). Timing is at SS (0.63 V, 100 C)
 with 5% derates, 25 ps setup uncertainty and 8 ps hold uncertainty; hold is
@@ -71,7 +74,7 @@ is an estimate.
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
 | partition setup and hold, routed and extracted | 0 at SS and FF | met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
-| top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r17, r12), flat timing (r12) |
+| top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r20, r17, r12), flat timing (r20, r12) |
 | partition size | about 24,000 instances | 46,466 cells at synthesis, 55,458 routed without fill | runs/r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.9% placed, 58.0% routed | runs/r09 |
@@ -80,9 +83,9 @@ is an estimate.
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole run on the routed top of r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r17, r12), runs/r11, r14 |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
-| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run) | runs/r10, r12, r13, r15, r17 |
+| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run) | runs/r10, r12, r13, r15, r17, r20 |
 
 ## Status
 
@@ -122,13 +125,20 @@ Closed:
   minutes): lock, placement, size, structure, design, crossings, equiv,
   bench, coverage, parasitics, corners, grid, power, macros, gatesim, rtl,
   constrained, exceptions, sdc, mutants and goals pass, and its figures
-  are in `runs/signoff.csv`. The floorplan and scan check passes on it; the
-  own simulations of its netlist were not run on it.
+  are in `runs/signoff.csv`. The top of r20, on the views of the
+  signed-off partition, was routed by the flow of `d289cd9` and judged
+  whole with `--record` (53 minutes): the same 21 checks pass, and its
+  levels check passes its partition item, so the levels row is removed
+  from `signoff/pending`; its figures replace r17's in `runs/signoff.csv`.
 - Flat timing runs on both routed netlists with each level's SPEF in every
-  mode at SS and FF (r12). The scan shift simulation passes through all 19
-  chains of the routed top netlist, with the clamps closed while test_mode
-  is low, and the four-state simulation with `VDD_SW` off passes on it
-  (2,400 descriptors in order, nothing unknown past a clamp).
+  mode at SS and FF (r12, and on r20, where it fails setup and hold in
+  every functional mode and hold in shift). On r20 the floorplan and scan
+  check passes on both routed databases, the partition's scan shift
+  simulation passes through its two chains, and the four-state simulation
+  with `VDD_SW` off passes (2,400 descriptors in order, nothing unknown
+  past a clamp); the top's scan shift simulation fails (see Open). On r12
+  the scan shift simulation passed through all 19 chains of the routed top
+  netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passed with an empty home directory on a clean
   checkout of `d289cd9` in about 12 minutes, within the 20-minute aim
   (19.3 minutes at `0f9c7e6`).
@@ -144,7 +154,12 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`, with its figure):
 
-- The top's routing (runs/r17): global placement does not see the
+- The top's routing (runs/r20, r17): on the views of r19 the global route
+  after the tree ends at 6,334 overflow and the two passes of the detailed
+  route leave 22,240 markers; sign-off's checker finds 20,962 violations,
+  6,992 of them in the top block area, 6,547 in the centre channel, 3,703
+  at the ingress in the west margin and 3,270 in the north margin (r20).
+  How the bands came about (r17): global placement does not see the
   keep-out, whose routing blockage covers M1 to M7. On the routed
   partition's views it spread the final merge over the spine, the keep-out
   and the south margin west of it, where nothing leads east, and the flow
@@ -159,16 +174,18 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   their bands; sign-off's routing group finds 21,544 violations and 6,427
   shorts, and lvs 473 shorts. The drc deck fails 22 of its 25 rule
   items on it (6,720 of M4.W.3 among them), as on r12.
-- The top's timing (runs/r17, whole run): setup -386.9 ps at SS on 1,966 endpoints (r12: -294.6 ps on
-  3,644), -132.9 ps at FF; hold -260.2 ps at SS on 1,712 endpoints (r12:
-  -216.8 ps on 10,062); output setup -148.7 ps on 110 of 204 `out_data`
-  ports. The tree stage reads the top's registers near 900 ps and the
-  partitions' clock pins near 420 ps, balances the clock gates with over
-  200 delay buffers, and its hold repair stops at its limit of 5% more
-  cells. Port skew is 91.2 ps at SS against 41.7 ps, and 715 pins exceed
-  the slew limit at SS on the detailed route's detours. Flat timing across
-  both levels (-413.6 ps and -216.8 ps at SS) is still r12's.
-- The top's static drop (runs/r17): on the grid of r14, VDD 1.63% and
+- The top's timing (runs/r20, whole run): setup -300.6 ps at SS on 1,588
+  endpoints (r17: -386.9 ps on 1,966), -75.6 ps at FF; hold -203.7 ps at
+  SS on 577 endpoints and -181.9 ps at FF on 1,273 (r17: -260.2 ps and
+  -271.6 ps); output setup -119.7 ps on 129 of 204 ports. The tree stage
+  reads the top's registers near 850 ps and the partitions' clock pins near
+  430 ps, balances them with about 200 delay buffers, and its hold repair
+  stops at its limit of 5% more cells; the worst path at the global route
+  loses 745 ps on one wire that detours round full tiles. Port skew is
+  116.1 ps at SS against 41.7 ps, 900 pins exceed the slew limit at SS,
+  and ten scan inputs reach logic with no buffer between. Flat timing
+  across both levels on r20: setup -525.7 ps and hold -242.4 ps at SS.
+- The top's static drop (runs/r20, r17): on the grid of r14, VDD 1.64% and
   `VDD_SW` 1.46% meet the 1.8% share and VSS misses it at 1.98% (12.5 mV at
   partition 3's supply pins). The run with `VDD_SW` off
   (`signoff/pollux_rob_sw_off.toml`, VDD 1.63%, VSS 1.98%, run again on
@@ -180,11 +197,13 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   figure carries none of their current. It fails on the damaged copy of
   `tests/cases/rails_bad`. No own check gives the VSS drop with the rail
   off.
-- The top of r17 was built on the partition of r16, so its levels check
-  reads that partition's failing run, and its flat timing and views are
-  those of r16. The top must be built again on the views of r19; that
-  build has reached its global route (runs/r19), not its detailed route. The
-  partition's hold stage routes the partition twice (118 minutes for the
+- The top's scan shift simulation fails on the routed top of r20 before
+  it shifts: synthesis merged the four clamp register copies of `64ca66f`,
+  which share their next state, into one (`u_clamp7.clamp_local_reg`), so
+  the routed top has one clamp register beside the clamps and the script,
+  written for one register or four copies, stops (runs/r20). The copies are
+  not yet kept in synthesis as the broadcast registers are.
+- The partition's hold stage routes the partition twice (118 minutes for the
   second), and its port paths keep only 1 to 3 ps of margin: the port
   budgets count from the register nearest the mean clock arrival, which a
   new route or a clock leaf swap can move by several ps (runs/r19).
