@@ -19,6 +19,13 @@ set switched_partitions {u_part4 u_part5 u_part6 u_part7}
 # rows stop this far from every partition, which keeps cells off its edges and leaves room at its pins
 set macro_halo 1.08
 
+# ingress
+# The ingress's 128 lanes each run from a pin through the port, skid and select registers. Pins in
+# 16 um of the west edge packed its 561 flops and their muxes into 10.8 x 42 um of the west margin,
+# and the global route after the tree left 2,624 of its 6,033 overflow there, on the lanes' own
+# wires (r19's top, flow of d289cd9). At one lane a row the lanes take about 64 um of the margin.
+set ingress_span 64.0
+
 # supplies
 set power_net VDD
 set switched_power_net VDD_SW

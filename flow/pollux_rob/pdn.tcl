@@ -54,6 +54,8 @@ set switched_x0 [tcl::mathfunc::min {*}[lmap corner $corners {lindex $corner 0}]
 set switched_y0 [tcl::mathfunc::min {*}[lmap corner $corners {lindex $corner 1}]]
 set switched_x1 [tcl::mathfunc::max {*}[lmap corner $corners {lindex $corner 2}]]
 set switched_y1 [tcl::mathfunc::max {*}[lmap corner $corners {lindex $corner 3}]]
+source flow/pollux_rob/ground_straps.tcl
+set ground_pieces [ground_strap_pieces $block VDD_SW $switched_x0 $switched_y0 $switched_x1 $switched_y1]
 set switched_net [$block findNet VDD_SW]
 foreach swire [$switched_net getSWires] {
   foreach box [$swire getWires] {
@@ -80,6 +82,8 @@ foreach swire [$switched_net getSWires] {
     }
   }
 }
+
+ground_straps_add $block VSS $ground_pieces
 
 # bumps
 # Each rail has its own bumps at a 50 um pitch. The bump list and signoff's feed points (every M9 strap of

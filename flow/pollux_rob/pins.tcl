@@ -2,9 +2,8 @@ proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
 
-# ingress on the west edge at the centre channel
+# ingress on the west edge at the centre channel, over the height that its lanes take (config.tcl)
 set centre_channel_y [expr {([lindex $slot_y 1] + $partition_height + [lindex $slot_y 2]) / 2}]
-set ingress_span 16.0
 set_io_pin_constraint -pin_names [port_names {in_valid in_ready in_data[*]}] \
   -region left:[expr {$centre_channel_y - $ingress_span / 2}]-[expr {$centre_channel_y + $ingress_span / 2}]
 

@@ -107,3 +107,42 @@ proc global_route {args} {
   }
   return [global_route_of_openroad {*}$args]
 }
+
+# legalisation inside the unit regions
+# Detailed placement keeps every cell that is not a member out of a region. The clock tree's buffers
+# and dummy loads and the repair buffers join no group, and four dummy loads that the tree left in the
+# middle of the ingress region, 64 um along the west margin, found no site within reach outside it
+# (DPL-0036). From the tree on, each such cell that lands inside a region joins the region's group
+# before legalisation.
+if {[info commands detailed_placement_of_openroad] eq ""} {
+  rename detailed_placement detailed_placement_of_openroad
+}
+proc detailed_placement {args} {
+  set block [ord::get_db_block]
+  set areas {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend areas [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    foreach area $areas {
+      lassign $area group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  if {$joined} {
+    puts "detailed placement: $joined cells inside a unit region joined its group"
+  }
+  return [detailed_placement_of_openroad {*}$args]
+}

@@ -42,7 +42,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan
 
 # power grid and bumps
 $(TOP_STAMPS)/3_pdn: $(TOP_DIR)/2_floorplan.odb flow-force
-	@$(FLOW_STAMP) $@ $< $(TOP_LOAD) flow/pollux_rob/pdn.tcl scripts/bumps.py
+	@$(FLOW_STAMP) $@ $< $(TOP_LOAD) flow/pollux_rob/pdn.tcl flow/pollux_rob/ground_straps.tcl scripts/bumps.py
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_STAMPS)/3_pdn
 	$(TOP_ENV) $(FLOW_TIME) -o $(TOP_LOGS)/3_pdn.time \

@@ -65,11 +65,66 @@ foreach name {u_part4 u_part5 u_part6 u_part7} {
     [tcl::mathfunc::max {*}$pin_x] [expr {[$box yMax] + $clear + $clamp_depth}]]
 }
 
-# ingress, in the west margin at the centre channel
+# ingress, in the west margin at the centre channel, along its pins
+# Its lane logic (the skid muxes, the key mix and the credit counters) is unnamed, and kept out of
+# the region it was packed around the flops' band at the channel's mouth. The cells whose every
+# load lies in the ingress's flops or in that logic join its group, and the region spans the pins.
+set cone {}
+set frontier [dict get $member_insts u_ingress]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set other [$driver getInst]
+        if {[string match u_* [$other getName]] || [$other isBlock] || [dict exists $cone $other]} continue
+        dict set cone $other 1
+        lappend next $other
+      }
+    }
+  }
+  set frontier $next
+}
+foreach inst [dict get $member_insts u_ingress] {
+  dict set cone $inst 1
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [dict keys $cone] {
+    if {[string match u_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set outside [expr {[llength [$net getBTerms]] > 0}]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![dict exists $cone [$load getInst]]} {
+          set outside 1
+          break
+        }
+      }
+      if {$outside} {
+        dict unset cone $inst
+        incr removed
+        break
+      }
+    }
+  }
+}
+foreach inst [dict keys $cone] {
+  if {[string match u_* [$inst getName]]} continue
+  dict lappend member_insts u_ingress $inst
+  set master [$inst getMaster]
+  set region_area(u_ingress) [expr {$region_area(u_ingress) + 2 * double([$master getWidth]) * [$master getHeight]}]
+}
 set x0 [$die xMin]
 set x1 [expr {$west_edge - $clear}]
 set centre_y [expr {([lindex $centre_band 0] + [lindex $centre_band 1]) / 2}]
-set half_height [expr {int($region_area(u_ingress) / ($x1 - $x0) / 2)}]
+set half_height [expr {max(int($region_area(u_ingress) / ($x1 - $x0) / 2), [ord::microns_to_dbu [expr {$ingress_span / 2}]])}]
 dict set regions u_ingress [list $x0 [expr {$centre_y - $half_height}] $x1 [expr {$centre_y + $half_height}]]
 
 # control, a band across the middle of the top block area
