@@ -90,9 +90,13 @@ flat timing, shift, SS / FF             setup met (5,282 / 5,539 ps), hold -122.
 floorplan and scan check, both levels   pass; the damaged copy of tests/cases/rails_bad
                                         fails as it should
 scan shift, partition netlist           pass, 2 chains of 4,496 flops, 1,016 bits each
-scan shift, top netlist                 fails before shifting: 2 scan flops match the
-                                        clamp register pattern, where the script
-                                        expects one or four
+scan shift, top netlist                 fails: with the scripts of ``d289cd9`` before
+                                        shifting (2 scan flops match the clamp
+                                        register pattern, where the script expects
+                                        one or four); with the script of this commit
+                                        all 19 chains shift with their traced length
+                                        and polarity, and the clamp-closed phase
+                                        fails on chains 8 to 15
 four-state simulation, VDD_SW off       pass, 2,400 descriptors in order
 four-state reset simulation             pass
 ======================================= ==============================================
@@ -100,11 +104,21 @@ four-state reset simulation             pass
 The top's scan shift simulation finds ``u_regs.clamp_reg`` and one copy,
 ``u_clamp7.clamp_local_reg``: synthesis merged the four clamp copies of
 commit ``64ca66f``, which have the same next state, into one, as it did the
-broadcast registers before they were kept (``flow/pollux_rob/synth.tcl``).
-The copies were meant to put a clamp register beside each clamp; the routed
-top has one, and the script, which was written for either one register or
-four copies, stops. This is a miss of the top's synthesis, not of the
-script, and stays listed until the copies are kept.
+broadcast registers before they were kept. The copies were meant to put a
+clamp register beside each clamp; the routed top has one, whose QN drives a
+single OR2 (``_38651_``, the enable) that feeds all 636 clamp gates, and
+that gate's input is the worst slew pin of sign-off's electrical check
+(1.982 ns at SS). The script, written for either the block area's register
+or four copies, stopped on the count. It now takes the block area's
+register with one to four copies, and holds the clamp logic behind each; on
+this netlist it then shifts all 19 chains (partition chains 4,476 bits
+each, top chains 16 and 17 1,016 bits, chain 18 8,873 bits), and fails its
+clamp-closed phase: with the clamp registers held at 1 and ``test_mode``
+low, ``scan_out`` of chains 8 to 15 (partitions 4 to 7) still toggles
+(20 minutes). The cause was not found in this run and the miss stays
+listed. ``flow/pollux_rob/synth.tcl`` now keeps the four copies (a trial
+synthesis has ``u_clamp4`` to ``u_clamp7.clamp_local_reg`` and
+``u_regs.clamp_reg``); no layout has been built from it yet.
 
 The configuration with ``VDD_SW`` off (``signoff/pollux_rob_sw_off.toml
 --only power,ir``) was run again on this database; see the pending row

@@ -800,14 +800,20 @@ def main():
 
         # The clamp registers shift with their chains, but the clamp logic reads
         # copies that the bench holds at the registers' reset values. A netlist
-        # has either the one register of the block area or a copy at each clamp.
+        # has the register of the block area, a copy at each clamp, or both;
+        # synthesis merges copies that it is not told to keep, which left one
+        # of the four in the routed top of r20, so one to four copies stand.
         clamp = None
         if level == "pollux_rob":
             top = modules[level]
             found = sorted(name for name in top.instances if re.search(CLAMP_REGISTER, name)
                            and SCAN_FLOP.match(top.instances[name].cell))
-            if len(found) not in (1, 4):
-                raise CheckError(f"{len(found)} scan flops match {CLAMP_REGISTER}, expected one or four")
+            copies = [name for name in found if "clamp_local" in name]
+            if len(found) - len(copies) > 1 or len(copies) > 4 or not found:
+                raise CheckError(f"{len(found)} scan flops match {CLAMP_REGISTER}, expected the block area's "
+                                 f"register and up to four copies")
+            if len(copies) not in (0, 4):
+                say(f"{len(copies)} of the four clamp register copies stand: {', '.join(copies)}")
             loads, _, _ = design.net_index(top)
             clamp = []
             for index, flop_name in enumerate(found):

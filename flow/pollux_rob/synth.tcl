@@ -29,6 +29,9 @@ hierarchy -check -top $design
 # Each trunk keeps its own copy of the broadcast registers. Equal registers would otherwise be merged, and
 # one copy would drive all three trunks across the die.
 setattr -set keep 1 {t:$dff} {n:$driver$u_bcast_*} %i
+# The clamp register has a copy beside each clamp of partitions 4 to 7 (the plan, RTL freeze). The copies
+# have the same next state, and unkept they were merged into one, u_clamp7's (runs/r20).
+setattr -set keep 1 {t:$dff} {n:$driver$u_clamp*} %i
 
 # generic synthesis
 # Adders stay generic (no full-adder map), and ABC maps them for delay below.

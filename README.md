@@ -197,12 +197,15 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   figure carries none of their current. It fails on the damaged copy of
   `tests/cases/rails_bad`. No own check gives the VSS drop with the rail
   off.
-- The top's scan shift simulation fails on the routed top of r20 before
-  it shifts: synthesis merged the four clamp register copies of `64ca66f`,
-  which share their next state, into one (`u_clamp7.clamp_local_reg`), so
-  the routed top has one clamp register beside the clamps and the script,
-  written for one register or four copies, stops (runs/r20). The copies are
-  not yet kept in synthesis as the broadcast registers are.
+- The top's scan shift simulation fails on the routed top of r20:
+  synthesis had merged the four clamp register copies of `64ca66f`, which
+  share their next state, into one (`u_clamp7.clamp_local_reg`, whose
+  enable gate feeds all 636 clamp gates and is the worst slew pin at SS).
+  With the script taking the block area's register and one to four copies,
+  all 19 chains shift with their traced length and polarity, but the
+  clamp-closed phase fails on chains 8 to 15 (partitions 4 to 7), cause not
+  found (runs/r20). Synthesis now keeps the four copies; no layout has been
+  built from that yet.
 - The partition's hold stage routes the partition twice (118 minutes for the
   second), and its port paths keep only 1 to 3 ps of margin: the port
   budgets count from the register nearest the mean clock arrival, which a
