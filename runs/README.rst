@@ -106,3 +106,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r18: port path hold and the last setup miss of r16, by threshold swaps (``r18_partition_hold_eco.rst``)
 * r19: hold buffers on the partition's input port paths, routed with the rest (``r19_partition_hold_buffers.rst``)
 * r20: the top routed on the views of the signed-off partition, and judged whole (``r20_top_on_r19.rst``)
+* r21: the ingress's lanes along the west margin, and VSS straps in the VDD_SW slot (``r21_top_ingress_ground.rst``)

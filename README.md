@@ -25,8 +25,13 @@ top built on the views of that partition (runs/r20, flow of `d289cd9`) was
 routed and judged whole with `--record`: its levels check now passes its
 partition item, and routing, ir, drc, lvs, slack, clocks and electrical
 stay open (setup -300.6 ps, hold -203.7 ps at SS, 20,962 routing
-violations, VSS drop 1.98%). The top was first routed with its merges in
-bands in r17. With the final and south row merges held in
+violations, VSS drop 1.98%). The next top (runs/r21, flow of `0cc88c8`)
+spreads the ingress's lanes along 64 um of the west margin and gives VSS
+the empty `VDD_SW` slot of the M8 and M9 straps outside the `VDD_SW`
+rectangle: its global route ends at 3,386 overflow (r20: 6,334), its
+detailed route at 14,875 markers (22,240), and the straps alone, added to
+r20's routed database, take the VSS drop to 1.78%. The top was first routed
+with its merges in bands in r17. With the final and south row merges held in
 the top block area and the cells that global placement leaves in the
 keep-out moved toward their connections, its global route after the tree
 falls from 61,185 to 7,369 overflow on the routed partition's views, and the
@@ -58,7 +63,7 @@ placement study of r15 comes from the flows of `0f9c7e6` (g0), `443e6c6`
 (t0) and `bd7ae63` (m4, and its build on the routed partition's views),
 with the probe and zone scripts of `bd7ae63`. The partition of r16 comes from the flow of
 `0f9c7e6`, judged whole by `signoff run` with `--record`. The top of r17 comes from the flow of `ef200ff`, on
-the views of the partition of r16, and its sign-off groups were run with the configuration of `7b940d6`, its whole sign-off run with `--record` and the floorplan check's `switched_rails` item with those of `df637cb` and of this commit; the partition's ECO of r18 and its whole sign-off run with `--record` come from commit `4f1a055`; the partition of r19 (its hold buffer stage, ECO, final stages and whole sign-off run with `--record`) from the flow and configuration of commit `f3dc8a7`, on the routed partition of r16 (the ECO stage, run again with that commit's code, chose the same 176 swaps). The top of r20 comes from the flow of `d289cd9` on the views of the partition of r19, through its detailed route, final stages and GDS; its whole sign-off run with `--record`, the `VDD_SW`-off configuration and the own scripts (flat timing, floorplan check, scan shift, four-state simulations) were run with the configuration and scripts of that commit. The bench, coverage and mutant figures come
+the views of the partition of r16, and its sign-off groups were run with the configuration of `7b940d6`, its whole sign-off run with `--record` and the floorplan check's `switched_rails` item with those of `df637cb` and of this commit; the partition's ECO of r18 and its whole sign-off run with `--record` come from commit `4f1a055`; the partition of r19 (its hold buffer stage, ECO, final stages and whole sign-off run with `--record`) from the flow and configuration of commit `f3dc8a7`, on the routed partition of r16 (the ECO stage, run again with that commit's code, chose the same 176 swaps). The top of r20 comes from the flow of `d289cd9` on the views of the partition of r19, through its detailed route, final stages and GDS; its whole sign-off run with `--record`, the `VDD_SW`-off configuration and the own scripts (flat timing, floorplan check, scan shift, four-state simulations) were run with the configuration and scripts of that commit. The top of r21 comes from the flow of `0cc88c8` on the same partition views, and the strap study of r21 from a scratch copy of r20's routed database with the same straps added. The bench, coverage and mutant figures come
 from the testbench of commit `3dc4101` (top mutants and coverage from that of
 `a18b028`, r12's run from that of `a059bc0`). Timing is at SS (0.63 V, 100 C)
 with 5% derates, 25 ps setup uncertainty and 8 ps hold uncertainty; hold is
@@ -159,6 +164,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   route leave 22,240 markers; sign-off's checker finds 20,962 violations,
   6,992 of them in the top block area, 6,547 in the centre channel, 3,703
   at the ingress in the west margin and 3,270 in the north margin (r20).
+  With the ingress's lanes spread along the west margin (r21), the global
+  route ends at 3,386 overflow and the detailed route at 14,875 markers;
+  the ingress no longer overflows, and the north margin holds most of what
+  is left (1,192 of 3,215 in the congestion report).
   How the bands came about (r17): global placement does not see the
   keep-out, whose routing blockage covers M1 to M7. On the routed
   partition's views it spread the final merge over the spine, the keep-out
@@ -185,7 +194,11 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   116.1 ps at SS against 41.7 ps, 900 pins exceed the slew limit at SS,
   and ten scan inputs reach logic with no buffer between. Flat timing
   across both levels on r20: setup -525.7 ps and hold -242.4 ps at SS.
-- The top's static drop (runs/r20, r17): on the grid of r14, VDD 1.64% and
+- The top's static drop (runs/r20, r17): VSS straps in the `VDD_SW` slot
+  outside its rectangle (runs/r21), added to a copy of r20's routed
+  database and judged by `signoff run --only power,ir`, read VSS 1.78%, VDD
+  1.64% and `VDD_SW` 1.46%, all within 1.8% (VSS with 0.02% to spare).
+  On the grid of r14, VDD 1.64% and
   `VDD_SW` 1.46% meet the 1.8% share and VSS misses it at 1.98% (12.5 mV at
   partition 3's supply pins). The run with `VDD_SW` off
   (`signoff/pollux_rob_sw_off.toml`, VDD 1.63%, VSS 1.98%, run again on
