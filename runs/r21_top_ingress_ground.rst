@@ -111,6 +111,40 @@ GDS                        215 MB                             222 MB
 The bump feed points that this grid writes (VSS at 2,176 points) are
 committed in ``94e78ea``, which the sign-off configuration includes.
 
+Sign-off
+--------
+
+``signoff run signoff/pollux_rob.toml -j 12 --record`` on this database,
+with the configuration of ``fce0014`` and the partition's whole run of r19
+(started at once after the final stages; the figures below were read from
+its report as each check ended):
+
+================================ =============================== ===============================
+Item                             r20                             r21
+================================ =============================== ===============================
+setup at SS / TT / FF            -300.6 / -149.8 / -75.6 ps      -289.1 / -157.7 / -89.5 ps
+setup endpoints at SS            1,588 (96.9 ns in all)          781 (62.3 ns in all)
+output setup at SS               -119.7 ps, 129 of 204           -157.2 ps, 56 of 204
+hold at SS / TT / FF             -203.7 / -174.7 / -181.9 ps     -108.0 / -108.9 / -107.9 ps
+port skew at SS                  116.1 ps, 186 of 292            68.0 ps, 3 of 292
+clock slew at TT                 194.5 ps on 3 pins              79.6 ps on 3 pins
+slew at SS                       900 pins                        607 pins
+static drop VDD / VDD_SW / VSS   1.64 / 1.46 / 1.98%             1.63 / 1.47 / 1.78%
+routing checker                  20,962 violations,              13,806 violations,
+                                 37 of 41 items fail             32 of 36 items fail
+lvs                              492 shorts                      318 shorts
+================================ =============================== ===============================
+
+The ir check passes its three drops for the first time, so its pending row
+is removed. The worst setup path is the bus from
+``u_bcast_north.ar_data[17]_reg`` into partition 5, on a wire that detours
+through the north margin; the worst slew pin is the input of the one clamp
+enable gate that all 636 clamp gates share since synthesis merged the
+clamp register copies (3.093 ns at SS), which the synthesis of ``fce0014``
+no longer does. By location the routing violations lie in the centre
+channel (6,022), the north margin (3,910), the top block area (3,329), the
+spine (281), at the ingress (90) and elsewhere (174).
+
 The routed top:
 
 .. image:: img/pollux_rob_r21_9_final.png

@@ -29,8 +29,11 @@ violations, VSS drop 1.98%). The next top (runs/r21, flow of `0cc88c8`)
 spreads the ingress's lanes along 64 um of the west margin and gives VSS
 the empty `VDD_SW` slot of the M8 and M9 straps outside the `VDD_SW`
 rectangle: its global route ends at 3,386 overflow (r20: 6,334), its
-detailed route at 14,875 markers (22,240), and the straps alone, added to
-r20's routed database, take the VSS drop to 1.78%. The top was first routed
+detailed route at 14,875 markers (22,240), and its whole sign-off run
+with `--record` passes the static drop on all three rails (VSS 1.78%) and
+reads setup -289.1 ps, hold -108.0 ps, port skew 68.0 ps and 13,806
+routing violations; routing, drc, lvs, slack, clocks and electrical stay
+open. The top was first routed
 with its merges in bands in r17. With the final and south row merges held in
 the top block area and the cells that global placement leaves in the
 keep-out moved toward their connections, its global route after the tree
@@ -88,7 +91,7 @@ is an estimate.
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r20, r17, r12), runs/r11, r14 |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run) | runs/r10, r12, r13, r15, r17, r20 |
 
@@ -194,11 +197,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   116.1 ps at SS against 41.7 ps, 900 pins exceed the slew limit at SS,
   and ten scan inputs reach logic with no buffer between. Flat timing
   across both levels on r20: setup -525.7 ps and hold -242.4 ps at SS.
-- The top's static drop (runs/r20, r17): VSS straps in the `VDD_SW` slot
-  outside its rectangle (runs/r21), added to a copy of r20's routed
-  database and judged by `signoff run --only power,ir`, read VSS 1.78%, VDD
-  1.64% and `VDD_SW` 1.46%, all within 1.8% (VSS with 0.02% to spare).
-  On the grid of r14, VDD 1.64% and
+- The top's static drop is met on the routed top of r21, whose grid puts
+  VSS straps in the `VDD_SW` slot outside its rectangle: VSS 1.78%, VDD
+  1.63%, `VDD_SW` 1.47% (sign-off's whole run), VSS with 0.02% to spare.
+  Still open is the run with the rail off. On the grid of r14, VDD 1.64% and
   `VDD_SW` 1.46% meet the 1.8% share and VSS misses it at 1.98% (12.5 mV at
   partition 3's supply pins). The run with `VDD_SW` off
   (`signoff/pollux_rob_sw_off.toml`, VDD 1.63%, VSS 1.98%, run again on
