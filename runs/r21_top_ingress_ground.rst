@@ -133,7 +133,14 @@ static drop VDD / VDD_SW / VSS   1.64 / 1.46 / 1.98%             1.63 / 1.47 / 1
 routing checker                  20,962 violations,              13,806 violations,
                                  37 of 41 items fail             32 of 36 items fail
 lvs                              492 shorts                      318 shorts
+drc                              21 of 24 items fail             17 of 20 items fail
+levels                           partition item passes           passes
 ================================ =============================== ===============================
+
+The run (51 minutes) ends ``SIGNOFF FAIL``: 22 checks pass, levels among
+them; ir failed only because its pending row no longer fails (removed);
+routing, drc, lvs, slack, clocks and electrical stay open. Its figures
+replace r20's in ``runs/signoff.csv``.
 
 The ir check passes its three drops for the first time, so its pending row
 is removed. The worst setup path is the bus from

@@ -12,19 +12,19 @@ pollux_rob,bench_random_gap_skips,1190
 pollux_rob,bench_random_losses,76
 pollux_rob,bench_window_end_ns,5620.3
 pollux_rob,bench_window_start_ns,2204.3
-pollux_rob,cell_area_um2,10162.8
+pollux_rob,cell_area_um2,10105
 pollux_rob,core_area_um2,206750
 pollux_rob,die_area_um2,207787
 pollux_rob,excepted_endpoints,426
 pollux_rob,exceptions,15
-pollux_rob,hold_slack_ns,-0.203737
+pollux_rob,hold_slack_ns,-0.108883
 pollux_rob,max_delays_ns,10.8333
 pollux_rob,period_ns,0.8333
-pollux_rob,power_mw,389.521
-pollux_rob,setup_slack_ns,-0.300586
+pollux_rob,power_mw,388.327
+pollux_rob,setup_slack_ns,-0.289141
 pollux_rob,synth_cells,33733
 pollux_rob,timed_endpoints,100813
-pollux_rob,wire_length_um,1.19573e+06
+pollux_rob,wire_length_um,1.12035e+06
 rob_partition,bench_cycles,7280
 rob_partition,bench_ingress_rate,1
 rob_partition,bench_window_end_ns,5620.3
