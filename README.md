@@ -30,7 +30,7 @@ spreads the ingress's lanes along 64 um of the west margin and gives VSS
 the empty `VDD_SW` slot of the M8 and M9 straps outside the `VDD_SW`
 rectangle: its global route ends at 3,386 overflow (r20: 6,334), its
 detailed route at 14,875 markers (22,240), and its whole sign-off run
-with `--record` passes the static drop on all three rails (VSS 1.78%) and
+with `--record` passes 22 checks, levels and the static drop on all three rails (VSS 1.78%) among them, and
 reads setup -289.1 ps, hold -108.0 ps, port skew 68.0 ps and 13,806
 routing violations; routing, drc, lvs, slack, clocks and electrical stay
 open. The top was first routed
