@@ -152,6 +152,14 @@ no longer does. By location the routing violations lie in the centre
 channel (6,022), the north margin (3,910), the top block area (3,329), the
 spine (281), at the ingress (90) and elsewhere (174).
 
+The configuration with ``VDD_SW`` off (``signoff run
+signoff/pollux_rob_sw_off.toml -j 8 --only power,ir``, 16 minutes) on this
+database reads VDD 1.64%, VSS 1.78% and ``VDD_SW`` 1.46%, all within 1.8%,
+and fails only because its pending row no longer fails, so that row is
+removed. The command still charges partitions 4 to 7 at 45.23 mW each in
+this configuration (391.1 mW in all), so the VDD and VSS figures are upper
+bounds of the drop with the rail off.
+
 The routed top:
 
 .. image:: img/pollux_rob_r21_9_final.png
