@@ -155,10 +155,12 @@ spine (281), at the ingress (90) and elsewhere (174).
 The configuration with ``VDD_SW`` off (``signoff run
 signoff/pollux_rob_sw_off.toml -j 8 --only power,ir``, 16 minutes) on this
 database reads VDD 1.64%, VSS 1.78% and ``VDD_SW`` 1.46%, all within 1.8%,
-and fails only because its pending row no longer fails, so that row is
-removed. The command still charges partitions 4 to 7 at 45.23 mW each in
-this configuration (391.1 mW in all), so the VDD and VSS figures are upper
-bounds of the drop with the rail off.
+and fails only because its pending row no longer fails. The run charges
+every partition instance with the 45.23 mW of the partition's own run
+(391.1 mW in all), in which eight partitions share the traffic. In the
+masked workload each of partitions 0 to 3 takes a quarter of it, so the
+VDD figure is not a bound of the drop with the rail off, and the row
+stays in ``signoff/pending`` as not measured.
 
 The routed top:
 

@@ -138,18 +138,10 @@ Closed:
   whole with `--record` (53 minutes): the same 21 checks pass, and its
   levels check passes its partition item, so the levels row is removed
   from `signoff/pending`; its figures replace r17's in `runs/signoff.csv`.
-- The top's static drop is met on the routed top of r21 (runs/r21), whose
-  grid puts VSS straps in the `VDD_SW` slot outside its rectangle: VSS
-  1.78%, VDD 1.63%, `VDD_SW` 1.47% in the whole run, VSS with 0.02% to
-  spare (r20 and r17 on the grid of r14: VSS 1.98%). The configuration with
-  `VDD_SW` off (`signoff/pollux_rob_sw_off.toml --only power,ir`) passes
-  too on r21 (VDD 1.64%, VSS 1.78%), so neither has a pending row. That
-  command still charges partitions 4 to 7 with the rail off (a fault of
-  the command), so its VDD and VSS figures are upper bounds of the drop
-  with the rail off; the floorplan check's `switched_rails` item shows
-  that only the switched partitions draw from `VDD_SW`, and fails on the
-  damaged copy of `tests/cases/rails_bad`. No own check gives the drop
-  with the rail off itself.
+- The top's static drop with every rail on is met on the routed top of r21
+  (runs/r21), whose grid puts VSS straps in the `VDD_SW` slot outside its
+  rectangle: VSS 1.78%, VDD 1.63%, `VDD_SW` 1.47% in the whole run, VSS
+  with 0.02% to spare (r20 and r17 on the grid of r14: VSS 1.98%).
 - Flat timing runs on both routed netlists with each level's SPEF in every
   mode at SS and FF (r12, and on r20, where it fails setup and hold in
   every functional mode and hold in shift). On r20 the floorplan and scan
@@ -209,6 +201,15 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   116.1 ps at SS against 41.7 ps, 900 pins exceed the slew limit at SS,
   and ten scan inputs reach logic with no buffer between. Flat timing
   across both levels on r20: setup -525.7 ps and hold -242.4 ps at SS.
+- The static drop of VDD with `VDD_SW` off is not measured. The
+  configuration with the rail off (`signoff/pollux_rob_sw_off.toml`, run
+  with `--only power,ir` on r21) reads VDD 1.64% and VSS 1.78%, but it
+  charges every `rob_partition` instance with the 45.2 mW of the
+  partition's own run, in which eight partitions share the traffic. In the
+  masked workload each of partitions 0 to 3 takes a quarter of it, so VDD
+  carries more current than that run charges, and the current charged to
+  partitions 4 to 7 reaches only `VDD_SW` and VSS. Measuring it needs the
+  partition's power under the masked workload, charged to every instance.
 - The top's scan shift simulation fails on the routed top of r20:
   synthesis had merged the four clamp register copies of `64ca66f`, which
   share their next state, into one (`u_clamp7.clamp_local_reg`, whose
