@@ -201,9 +201,10 @@ the sequence below.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With the block idle and the outputs ready, an in-order descriptor appears on
-``out_valid`` 17 cycles after its ``in_*`` transfer (at most 20). The block
-takes one descriptor per cycle when descriptors are spread over the
+With the block idle and the outputs ready, ``out_valid`` rises for an
+in-order descriptor at the 17th rising ``clk`` edge after the edge of its
+``in_*`` transfer (at most the 20th), so the descriptor can leave at the 18th.
+The block takes one descriptor per cycle when descriptors are spread over the
 partitions, and each partition takes one arrival and makes one release per
 cycle.
 

@@ -512,8 +512,10 @@ the ingress. Nothing is dropped.
 Latency
 -------
 
-An in-order descriptor on the cut-through path of an idle block takes 17
-cycles from its ``in_*`` transfer to ``out_valid``, against the 20 allowed.
+An in-order descriptor on the cut-through path of an idle block passes the
+18 registers below. The port register takes it at the edge of its ``in_*``
+transfer, so ``out_valid`` rises 17 edges later, against the 20 allowed, and
+the descriptor can leave on ``out_*`` at the 18th.
 Both merges steer their wide multiplexers from a registered one-hot grant,
 which costs one cycle in each merge.
 
@@ -531,10 +533,10 @@ which costs one cycle in each merge.
    * - trunk register, branch register
      - ``rob_bcast``
      - 2
-   * - ``ar_*`` pin flop to ``rl_*`` pin flop: arrival, two-cycle lookup,
-       context, window and cut-through
+   * - ``ar_*`` pin flop, two lookup cycles, context, window, release issue
+       register (cut-through), ``rl_*`` pin flop
      - ``rob_partition``
-     - 6
+     - 7
    * - release buffer entry
      - ``rob_row_merge``
      - 1
@@ -552,7 +554,7 @@ which costs one cycle in each merge.
      - 1
    * - total
      -
-     - 17
+     - 18
 
 The three spare cycles are available for a further trunk stage if placed
 timing needs one.

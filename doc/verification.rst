@@ -293,7 +293,7 @@ ingress_rate       accepted descriptors per cycle over rounds 2 to 9 of the work
 window_start_ns    start of that window, for the power analysis
 window_end_ns      end of that window
 cycles             cycles of the workload run
-latency_max        largest count of cycles from an ``in_*`` transfer to ``out_valid``
+latency_max        largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
 burst_rate         arrivals per cycle into one partition before the first age tick, lowest of three
 burst_rate_overall arrivals per cycle over a whole burst, reads for due contexts included
 gap_expiry_cycles  cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest

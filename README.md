@@ -76,7 +76,7 @@ is an estimate.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | ingress rate, workload run | at least 1.0 per cycle | 1.0 | bench `+test=workload` |
-| latency of an in-order descriptor | at most 20 cycles | 17 | bench `+test=latency` |
+| latency of an in-order descriptor | at most 20 cycles | 17 edges to `out_valid`, so it leaves at the 18th | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
 | partition setup at placement | WNS within 5% of 833 ps | -0.3 ps | runs/r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
