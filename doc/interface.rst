@@ -178,8 +178,10 @@ sweep in Where requests meet) and the pipeline's own few cycles, at most 80
 cycles in all.
 
 A context with an empty window counts idle ticks, cleared by every arrival.
-At 3 it is freed, provided no descriptor of it is between lookup and window
-and the table write buffer has room; otherwise its idle age restarts.
+At 3 it is due, and it is freed at the first state read (see the timer sweep
+in Where requests meet) at which no lookup of its table set is in flight, no
+descriptor of it is between lookup and the partition's release output, and
+the table write buffer has room.
 Freeing clears the context's allocated bit and invalidates its table entry.
 A later descriptor of the same connection allocates a context afresh and is
 judged only against that new context. A late copy or a straggler of a freed
@@ -215,8 +217,9 @@ The APB slave is APB3 at ``pclk``. Registers are 32 bits at word offsets. An
 access completes in a few ``pclk`` cycles because it crosses into the core
 clock domain (``apb_pready`` is low until then). Unused offsets read 0 and
 ignore writes. No writable field is wider than 16 bits, so
-``apb_pwdata[31:16]`` is ignored. A write to a read-only register sets
-``apb_pslverr`` and changes nothing. Counters are 32 bits, wrap, and are cleared by the core
+``apb_pwdata[31:16]`` is ignored. Bits outside a register's fields read 0 and
+ignore writes. Only a write to a read-only register sets ``apb_pslverr``, and
+it changes nothing. Counters are 32 bits, wrap, and are cleared by the core
 reset only.
 
 ====== ============ ====== ========== =================================================
@@ -239,10 +242,14 @@ Offset Name         Access Reset      Fields
 0x038  GAP_SKIPS    RO     0          gaps skipped, on expiry or by an arrival
 ====== ============ ====== ========== =================================================
 
+A new TICK_PERIOD applies at once. The next tick comes when TICK_PERIOD
+cycles have passed since the previous tick, or at once if they already have.
+
 STATUS fields:
 
 * IDLE[p] is 1 when partition ``p`` holds no context, its pipeline is empty
-  and its buffers in the row merge are empty.
+  and its buffers in the row merge are empty. It reads 0 while partition
+  ``p`` is in reset.
 * INIT_DONE[p] is 1 once partition ``p`` has cleared its table after reset.
 * PATH_EMPTY is 1 when the ingress pipeline, the bus, every row-merge and
   final-merge buffer and the egress and handle-return registers are empty.
@@ -260,7 +267,9 @@ Case                                       Outcome
 ========================================== ===================================================
 back-to-back arrivals to one context       the second is judged against the head and slots
                                            left by the first, so an in-order stream cuts
-                                           through at constant latency
+                                           through at constant latency while its partition
+                                           writes nothing to its table. Each install or
+                                           invalidate can delay an arrival by one cycle
 arrival and release on one bank            arrival first; a release that lost twice goes first
                                            and the arrival waits one cycle
 arrival while its context is releasing     judged against the head as moved by the release
@@ -279,8 +288,10 @@ timer sweep against arrivals               a context due for gap expiry or freei
                                            state in a cycle without an arrival or with a cache
                                            hit; after 64 cycles of waiting it takes the next
                                            cycle and the arrival waits one cycle
-freeing against an arrival in flight       a context is not freed while a descriptor of it is
-                                           between lookup and window; the idle age restarts
+freeing against an arrival in flight       a context is not freed while a lookup of its table
+                                           set or a descriptor of it is in flight (see Gaps
+                                           and idle contexts). It stays due and is freed at a
+                                           later state read
 flush against traffic                      arrivals during a flush are handled normally; the
                                            flush releases what is held, skipping gaps, and
                                            frees every context whose descriptors have all left

@@ -267,8 +267,8 @@ should state them.
    context or window stage, is being released, or holds its head slot. An
    arrival whose context misses the cache when every line is held this way
    waits in the context stage.
-#. Freeing waits while the write buffer is full, and the idle age then
-   restarts.
+#. Freeing waits while the write buffer is full, and the context stays due
+   until a later state read frees it.
 #. The idle time (two to three tick periods) must exceed the largest delay of
    a duplicate or of a reordered descriptor behind the descriptor it follows,
    up to the window stage and including any stall in the block. A descriptor
