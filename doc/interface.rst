@@ -321,7 +321,7 @@ Power down:
 #. Set INGRESS_HOLD. Wait until PATH_EMPTY is 1.
 #. Set FLUSH[4:7]. Wait until IDLE[4:7] and PATH_EMPTY are 1.
 #. Set MASK. Wait until MASK_EFFECTIVE is 1.
-#. Clear FLUSH and INGRESS_HOLD.
+#. Clear FLUSH, then INGRESS_HOLD.
 #. Set CLAMP, then SOFT_RESET[4:7].
 #. Turn ``VDD_SW`` off.
 
@@ -336,7 +336,7 @@ Power up:
 #. Set INGRESS_HOLD. Wait until PATH_EMPTY is 1.
 #. Set FLUSH[0:3]. Wait until IDLE[0:3] and PATH_EMPTY are 1.
 #. Clear MASK. Wait until MASK_EFFECTIVE is 0.
-#. Clear FLUSH and INGRESS_HOLD.
+#. Clear FLUSH, then INGRESS_HOLD.
 
 With CLAMP set, every output of partitions 4 to 7 reads 0 at the top, so
 nothing unknown from an unpowered partition reaches the top's logic. The
@@ -377,5 +377,5 @@ Partition soft reset
    SOFT_RESET[p] resets partition ``p``, its buffers in its row merge and the
    top's arrival credits for it. Descriptors hashed to ``p`` wait at the
    ingress until the partition has cleared its table and returned credits.
-   Descriptors held in ``p`` are lost, so firmware flushes a partition before
-   resetting it.
+   Descriptors held in ``p``, in its row-merge buffers or already launched to
+   it are lost, so firmware flushes a partition before resetting it.

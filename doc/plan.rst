@@ -167,7 +167,8 @@ Resets
    * - partition ``p``
      - a flop in ``rob_reset`` holding ``~(core reset | SOFT_RESET[p])``
      - ``rst_n`` of ``u_partp`` (registered again at its pin), the row-merge
-       buffers of ``p`` and the arrival credit counter of ``p``
+       buffers of ``p``, and the arrival credit counter and bus valid bits of
+       ``p``
 
 The synchroniser flops are the only flops with an asynchronous reset and the
 only ones left out of scan. ASAP7 scan flops have no asynchronous reset, so
@@ -438,14 +439,17 @@ PATH_EMPTY is 1, which covers the ingress pipeline, the bus, the row-merge
 and final-merge buffers and the egress and handle-return registers.
 
 Power-down holds the ingress, flushes partitions 4 to 7 until they and the
-path are empty, applies the mask, releases the ingress, sets the clamp and
-then the soft reset of 4 to 7, and turns the rail off. Power-up turns the
-rail on with the soft reset still asserted and ``clk`` running, clears the
-clamp while the reset is still held, and then releases the reset. The order
-matters because INIT_DONE and the arrival credits of partitions 4 to 7 pass
-through the clamps, so they can only be seen with the clamp open. The
-ingress is then held, partitions 0 to 3 are flushed, the mask is cleared and
-the ingress released. The register steps are listed in the Pollux-ROB
+path are empty, applies the mask, clears the flush, releases the ingress,
+sets the clamp and then the soft reset of 4 to 7, and turns the rail off.
+Power-up turns the rail on with the soft reset still asserted and ``clk``
+running, clears the clamp while the reset is still held, and then releases
+the reset. The order matters because INIT_DONE and the arrival credits of
+partitions 4 to 7 pass through the clamps, so they can only be seen with the
+clamp open. The ingress is then held, partitions 0 to 3 are flushed, the
+mask is cleared, and the flush is cleared before the ingress is released. A
+partition under flush skips the gaps of new connections and frees their
+contexts, so a late PSN of a connection let in before the flush ends could
+leave after a later one. The register steps are listed in the Pollux-ROB
 interface specification, Power mask.
 
 Flow control
