@@ -167,7 +167,8 @@ Resets
    * - partition ``p``
      - a flop in ``rob_reset`` holding ``~(core reset | SOFT_RESET[p])``
      - ``rst_n`` of ``u_partp`` (registered again at its pin), the row-merge
-       buffers of ``p`` and the arrival credit counter of ``p``
+       buffers of ``p``, and the arrival credit counter and bus valid bits of
+       ``p``
 
 The synchroniser flops are the only flops with an asynchronous reset and the
 only ones left out of scan. ASAP7 scan flops have no asynchronous reset, so
@@ -438,14 +439,17 @@ PATH_EMPTY is 1, which covers the ingress pipeline, the bus, the row-merge
 and final-merge buffers and the egress and handle-return registers.
 
 Power-down holds the ingress, flushes partitions 4 to 7 until they and the
-path are empty, applies the mask, releases the ingress, sets the clamp and
-then the soft reset of 4 to 7, and turns the rail off. Power-up turns the
-rail on with the soft reset still asserted and ``clk`` running, clears the
-clamp while the reset is still held, and then releases the reset. The order
-matters because INIT_DONE and the arrival credits of partitions 4 to 7 pass
-through the clamps, so they can only be seen with the clamp open. The
-ingress is then held, partitions 0 to 3 are flushed, the mask is cleared and
-the ingress released. The register steps are listed in the Pollux-ROB
+path are empty, applies the mask, clears the flush, releases the ingress,
+sets the clamp and then the soft reset of 4 to 7, and turns the rail off.
+Power-up turns the rail on with the soft reset still asserted and ``clk``
+running, clears the clamp while the reset is still held, and then releases
+the reset. The order matters because INIT_DONE and the arrival credits of
+partitions 4 to 7 pass through the clamps, so they can only be seen with the
+clamp open. The ingress is then held, partitions 0 to 3 are flushed, the
+mask is cleared, and the flush is cleared before the ingress is released. A
+partition under flush skips the gaps of new connections and frees their
+contexts, so a late PSN of a connection let in before the flush ends could
+leave after a later one. The register steps are listed in the Pollux-ROB
 interface specification, Power mask.
 
 Flow control
@@ -512,8 +516,10 @@ the ingress. Nothing is dropped.
 Latency
 -------
 
-An in-order descriptor on the cut-through path of an idle block takes 17
-cycles from its ``in_*`` transfer to ``out_valid``, against the 20 allowed.
+An in-order descriptor on the cut-through path of an idle block passes the
+18 registers below. The port register takes it at the edge of its ``in_*``
+transfer, so ``out_valid`` rises 17 edges later, against the 20 allowed, and
+the descriptor can leave on ``out_*`` at the 18th.
 Both merges steer their wide multiplexers from a registered one-hot grant,
 which costs one cycle in each merge.
 
@@ -531,10 +537,10 @@ which costs one cycle in each merge.
    * - trunk register, branch register
      - ``rob_bcast``
      - 2
-   * - ``ar_*`` pin flop to ``rl_*`` pin flop: arrival, two-cycle lookup,
-       context, window and cut-through
+   * - ``ar_*`` pin flop, two lookup cycles, context, window, release issue
+       register (cut-through), ``rl_*`` pin flop
      - ``rob_partition``
-     - 6
+     - 7
    * - release buffer entry
      - ``rob_row_merge``
      - 1
@@ -552,7 +558,7 @@ which costs one cycle in each merge.
      - 1
    * - total
      -
-     - 17
+     - 18
 
 The three spare cycles are available for a further trunk stage if placed
 timing needs one.
