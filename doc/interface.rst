@@ -352,7 +352,9 @@ Core reset alone
    partition then clears its table (128 cycles) before it returns arrival
    credits, so descriptors offered in the first cycles after reset wait at
    the ingress. An APB access during a core reset is held with
-   ``apb_pready`` low and completes once the core is out of reset.
+   ``apb_pready`` low and completes once the core is out of reset. An
+   access that the core answered before the reset may still complete at one
+   of the first three ``pclk`` edges after ``rst_n`` falls.
 
 APB reset alone
    The APB slave and its side of the clock crossing return to idle. An access

@@ -188,7 +188,9 @@ acknowledge pair, each through a two-flop synchroniser (``rob_sync``).
 The handshake is four-phase. Address, write data and read data are held
 stable by it and cross without synchronisers. The constraints bound these
 paths with a maximum delay and do not cut them. The core-reset flag enters
-``pclk`` through a reset synchroniser.
+``pclk`` through a reset synchroniser. Because ``rst_n`` clears it between
+``pclk`` edges, ``rob_apb`` takes it into one register, and its other
+registers read only that copy.
 
 Clock gates
 ~~~~~~~~~~~
@@ -322,9 +324,10 @@ release and handle-return pins in its east part.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit e1dfc89 with ``WINDOW`` = 16. One change to the
+The RTL is frozen at commit e1dfc89 with ``WINDOW`` = 16. Two changes to the
 top followed the freeze: each clamp has its own copy of the clamp register
-(see Power). The partition is unchanged, and so is the outline. The outline
+(see Power), and ``rob_apb`` takes the core-reset flag through a register of
+its own (see Clock-domain crossings). The partition is unchanged, and so is the outline. The outline
 follows from the placed partition of that RTL, whose cells (scan flops,
 clock gates, taps and the buffers of placement repair) cover 7,138 um2. The
 seven macros cover 3,765 um2. The macro row fixes the width, and the height is

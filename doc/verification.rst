@@ -267,7 +267,7 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        clears them while an APB read started in it is held until it ends. Then
        a core reset 0 to 93 cycles (in steps of 3) after an APB read starts,
        which sweeps the reset over the read's clock crossing. ``apb_pready``
-       must stay low from one ``pclk`` period after ``rst_n`` falls until
+       must stay low from two ``pclk`` periods after ``rst_n`` falls until
        ``rst_n`` rises, and the read must then complete.
      - registers
    * - ``+test=murphi``

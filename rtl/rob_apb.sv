@@ -21,6 +21,7 @@ module rob_apb (
   input  logic        response_error
 );
 
+  logic        core_ready_q;
   logic        psel_q;
   logic        penable_q;
   logic [11:0] paddr_q;
@@ -50,11 +51,19 @@ module rob_apb (
     end
   end
 
+  // core reset flag
+  // rst_n clears the flag between edges, so the other registers read only this copy, and a
+  // short pulse still reaches it because the flag synchronizer keeps the flag low past the
+  // next edge
+  always_ff @(posedge pclk) begin
+    core_ready_q <= core_ready;
+  end
+
   // cleared by the core reset and not by the apb reset, so after an apb reset it
   // still shows an acknowledge being withdrawn and no request starts early
   rob_sync u_acknowledge_sync (
     .clk(pclk),
-    .rst_n(core_ready),
+    .rst_n(core_ready_q),
     .async_in(acknowledge),
     .sync_out(acknowledge_sync)
   );
@@ -67,8 +76,8 @@ module rob_apb (
   // four-phase handshake
   // a request that meets a core reset is withdrawn and raised again after it,
   // so the access takes effect once the core is out of reset
-  assign launch = busy & ~request & ~acknowledge_sync & core_ready;
-  assign complete = request & acknowledge_sync & core_ready;
+  assign launch = busy & ~request & ~acknowledge_sync & core_ready_q;
+  assign complete = request & acknowledge_sync & core_ready_q;
 
   always_ff @(posedge pclk) begin
     if (launch) begin
@@ -99,7 +108,7 @@ module rob_apb (
       end else if (!penable_q) begin
         finished <= 1'b0;
       end
-      if (!core_ready) begin
+      if (!core_ready_q) begin
         request <= 1'b0;
       end else if (launch) begin
         request <= 1'b1;

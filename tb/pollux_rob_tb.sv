@@ -188,7 +188,7 @@ module pollux_rob_tb;
   end
 
   always @(negedge pclk) begin
-    if (pready_watch && rst_n === 1'b0 && $realtime > reset_time + 10.0 && apb_pready === 1'b1)
+    if (pready_watch && rst_n === 1'b0 && $realtime > reset_time + 20.0 && apb_pready === 1'b1)
       pready_in_reset = 1'b1;
   end
 
@@ -1630,8 +1630,9 @@ module pollux_rob_tb;
   endtask
 
   // A core reset at one point of an APB read's clock crossing. The read must complete only
-  // once the core is out of reset. apb_pready is judged from one pclk period after rst_n
-  // falls, because a completion registered just before the reset still shows until then.
+  // once the core is out of reset. apb_pready is judged from two pclk periods after rst_n
+  // falls, because the APB side reads the core-reset flag through a register, so a read that
+  // the core answered before the reset can still complete at the second pclk edge.
   task automatic reset_under_read(input int delay);
     logic [31:0] value;
     bit done;

@@ -14,8 +14,10 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 The design is **not signed off**. The partition's RTL is frozen (commit
 `e1dfc89`) with the outline that the plan derives from it; the top's RTL
-changed once after the freeze, at commit `64ca66f`, when each clamp got its
-own copy of the clamp register (the plan, RTL freeze). Both levels now have
+changed after the freeze at commit `64ca66f`, when each clamp got its own
+copy of the clamp register, and again when the APB slave took the
+core-reset flag through a register of its own (the plan, RTL freeze). No
+layout has been built from the second change. Both levels now have
 a routed database, a GDS and a whole sign-off run. The partition is
 signed off: with hold buffers on its input port paths, chosen on the
 routed database and routed with the rest, and an ECO that chooses each
@@ -114,8 +116,9 @@ Closed:
 - The partition's RTL is frozen at commit `e1dfc89`, and the plan derives the
   outline from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x
   328.32 um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
-  The top's one change after the freeze, a clamp register at each clamp
-  (commit `64ca66f`), leaves the outline as it is.
+  The top's two changes after the freeze, a clamp register at each clamp
+  (commit `64ca66f`) and a register for the core-reset flag in the APB
+  slave, leave the outline as it is.
 - The partition runs from RTL to GDS and is signed off: its whole run on
   the routed partition of r19 (recorded in `runs/signoff.csv`) ends
   `SIGNOFF PASS` with all 27 applicable checks passing (18 minutes). Its
