@@ -18,10 +18,10 @@ include flow/checks.mk
 $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_LOAD),,rob_partition))
 $(eval $(call route_stages,top,$(TOP_DIR),$(TOP_ENV),$(TOP_LOAD),$(PARTITION_DIR)/9_final.gds,pollux_rob))
 
-.PHONY: ci bench bench-partition bench-top mutants coverage early check-floorplan model partition-global signoff handoff flat-timing upf-bad xreset-sim-fails
+.PHONY: ci bench bench-partition bench-top mutants coverage early check-floorplan model partition-global signoff handoff flat-timing upf-bad xreset-sim-fails apb-split apb-split-fails
 
 # continuous integration
-ci: bench mutants coverage partition-global early check-floorplan xreset-sim xreset-sim-fails
+ci: bench mutants coverage partition-global early check-floorplan xreset-sim xreset-sim-fails apb-split apb-split-fails
 
 partition-global: build/rob_partition/4_place_global.odb
 
@@ -56,6 +56,18 @@ xreset-sim-fails:
 	@mkdir -p build/checks
 	! $(MAKE) --no-print-directory xreset-sim-bad > build/checks/xreset_bad.log 2>&1
 	grep -q 'FAIL: unknown values on control outputs' build/checks/xreset_bad.log
+
+# the APB slave against a core reset that each register takes on its own, and the copy of it
+# that reads the asynchronous flag directly, which must fail
+apb-split:
+	python3 scripts/apb_split_check.py --out build/checks/apb_split
+
+apb-split-fails:
+	@mkdir -p build/checks
+	! python3 scripts/apb_split_check.py --rtl tests/cases/apb_split_bad.sv --out build/checks/apb_split \
+	  > build/checks/apb_split_bad.log 2>&1
+	grep -q 'failed assertion apb_split_formal.no_hang' build/checks/apb_split_bad.log
+	grep -q 'failed assertion apb_split_formal.issued' build/checks/apb_split_bad.log
 
 # full rebuild and sign-off, outside continuous integration
 # Every level is rebuilt to GDS and judged whole. make -k signoff goes on past a failing step, so that

@@ -407,6 +407,13 @@ Check                           What it shows                                   
 ``make xreset-sim``             Icarus, RTL: no control output and no            ``tests/cases/xreset_bad.txt``, one reset
                                 ``scan_out`` bit is unknown after both resets,    taken out of a copy of the RTL
                                 and two APB reads return known data
+``make apb-split``              SymbiYosys, RTL of ``rob_apb``, with each        ``tests/cases/apb_split_bad.sv``, the
+                                register taking a core-reset flag that falls     slave reading the flag without its copy
+                                between edges as 0 or 1 on its own: the core
+                                carries out only the access in progress, and
+                                an access completes only once carried out and
+                                with fewer than 16 wait states while the flag
+                                is up
 ``make scan-sim-partition``     Verilator, netlist: every chain, traced from      ``tests/cases/scan_swap_si.txt``, two SI
 ``make scan-sim-top``           ``scan_in`` to ``scan_out``, returns a            pins swapped; ``scan_tie_se.txt``;
                                 pseudo-random sequence after exactly its length   ``scan_test_mode_low.txt`` (clamps shut)
@@ -427,6 +434,10 @@ floorplan check                 utilisation, keep-out, pin sides, macro         
 power intent (``make upf-bad``) every output of the switched domain reaches      ``tests/cases/upf_bad``, partition 3 put
                                 only clamp gates                                  in the switched domain
 =============================== ================================================ ==========================================
+
+The APB proof steps once a ``pclk`` period. A core reset may begin and end
+anywhere inside a step, and the core answers a request within the step, as
+it does at the rated clocks.
 
 The scan shift simulation gives every storage cell a 50 ps clock-to-output
 delay in its run-time copy of the cell models, because zero-delay flops

@@ -169,9 +169,9 @@ Closed:
   connections, and its isolation rule is held to the clamps (`make upf-bad`
   shows a failing copy).
 - The own checks each fail on their damaged input: the scan shift
-  simulation, the four-state reset simulation (in `make ci`), the
-  four-state simulation with `VDD_SW` off, the floorplan and scan check with
-  the SLVT share, and its `switched_rails` item on the routed top
+  simulation, the four-state reset simulation and the APB slave's proof
+  against a core reset (both in `make ci`), the four-state simulation with
+  `VDD_SW` off, the floorplan and scan check with the SLVT share, and its `switched_rails` item on the routed top
   (`tests/cases/rails_bad`, run by `make check-final`). The ECO stage stops if a net loses its wire or a change is
   not a threshold swap; both stops were seen on real runs (runs/r06).
 
@@ -246,7 +246,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
 ## Checks the project writes
 
 `signoff run` is the sign-off. The project's own scripts stand in only where
-it measures nothing: the scan shift and four-state simulations, the floorplan
+it measures nothing: the scan shift and four-state simulations, a proof that
+the APB slave, with each register taking a falling core-reset flag on its
+own, neither hangs nor hands the core an access that nobody issued
+(`make apb-split`), the floorplan
 and scan check (utilisation, keep-out, pin sides, macro orientation, chains,
 routing layers, SLVT share), flat timing across both levels, and the IR
 configuration with `VDD_SW` off, which is run by the command itself.
@@ -263,11 +266,12 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only `SIGNOFF PASS` counts), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module,
 Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
-`make model` also needs Rumur (Debian package `rumur`).
+`make model` also needs Rumur (Debian package `rumur`), and `make ci`
+SymbiYosys (`sby`).
 
 | Command | Does |
 |---|---|
-| `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation with its failing case, side by side |
+| `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation and the APB slave's proof, each with its failing case, side by side |
 | `make partition-place`, `make partition-final` | the partition to placement, or to its routed database, netlist, SPEF and GDS |
 | `make partition-views` | the partition's LEF and one Liberty view a corner, from its routed database (`PARTITION_VIEW_SOURCE=5_place.odb` or `7_route_global.odb` for an earlier start of the top; views from the placed partition have no clock insertion delay and serve the top's placement only, r09) |
 | `make top-place`, `make top-final` | the top to placement, or to its routed database, netlist, SPEF and GDS |
