@@ -105,8 +105,15 @@ reason = "held while the acknowledge is high, and taken in pclk only on the sync
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
-reason = "reset pins, applied at once to their synchronizers and released through them"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.*", "u_reset.u_core_flag_sync.*"]
+reason = "core reset pin, applied at once to the core synchronizer and to the synchronizer of the pclk flag, and released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.*"]
+reason = "APB reset pin, applied at once to its pclk synchronizer and released through it"
 
 [[crossing]]
 scheme = "reset"
