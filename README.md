@@ -14,8 +14,10 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 The design is **not signed off**. The partition's RTL is frozen (commit
 `e1dfc89`) with the outline that the plan derives from it; the top's RTL
-changed once after the freeze, at commit `64ca66f`, when each clamp got its
-own copy of the clamp register (the plan, RTL freeze). Both levels now have
+changed after the freeze at commit `64ca66f`, when each clamp got its own
+copy of the clamp register, and again when the APB slave took the
+core-reset flag through a register of its own (the plan, RTL freeze). No
+layout has been built from the second change. Both levels now have
 a routed database, a GDS and a whole sign-off run. The partition is
 signed off: with hold buffers on its input port paths, chosen on the
 routed database and routed with the rest, and an ECO that chooses each
@@ -114,8 +116,9 @@ Closed:
 - The partition's RTL is frozen at commit `e1dfc89`, and the plan derives the
   outline from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x
   328.32 um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
-  The top's one change after the freeze, a clamp register at each clamp
-  (commit `64ca66f`), leaves the outline as it is.
+  The top's two changes after the freeze, a clamp register at each clamp
+  (commit `64ca66f`) and a register for the core-reset flag in the APB
+  slave, leave the outline as it is.
 - The partition runs from RTL to GDS and is signed off: its whole run on
   the routed partition of r19 (recorded in `runs/signoff.csv`) ends
   `SIGNOFF PASS` with all 27 applicable checks passing (18 minutes). Its
@@ -158,9 +161,9 @@ Closed:
   connections, and its isolation rule is held to the clamps (`make upf-bad`
   shows a failing copy).
 - The own checks each fail on their damaged input: the scan shift
-  simulation, the four-state reset simulation (in `make ci`), the
-  four-state simulation with `VDD_SW` off, the floorplan and scan check with
-  the SLVT share, and its `switched_rails` item on the routed top
+  simulation, the four-state reset simulation and the APB slave's proof
+  against a core reset (both in `make ci`), the four-state simulation with
+  `VDD_SW` off, the floorplan and scan check with the SLVT share, and its `switched_rails` item on the routed top
   (`tests/cases/rails_bad`, run by `make check-final`). The ECO stage stops if a net loses its wire or a change is
   not a threshold swap; both stops were seen on real runs (runs/r06).
 
@@ -244,7 +247,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
 ## Checks the project writes
 
 `signoff run` is the sign-off. The project's own scripts stand in only where
-it measures nothing: the scan shift and four-state simulations, the floorplan
+it measures nothing: the scan shift and four-state simulations, a proof that
+the APB slave, with each register taking a falling core-reset flag on its
+own, neither hangs nor hands the core an access that nobody issued
+(`make apb-split`), the floorplan
 and scan check (utilisation, keep-out, pin sides, macro orientation, chains,
 routing layers, SLVT share), flat timing across both levels, and the IR
 configuration with `VDD_SW` off, which is run by the command itself.
@@ -261,11 +267,12 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only `SIGNOFF PASS` counts), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module,
 Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
-`make model` also needs Rumur (Debian package `rumur`).
+`make model` also needs Rumur (Debian package `rumur`), and `make ci`
+SymbiYosys (`sby`).
 
 | Command | Does |
 |---|---|
-| `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation with its failing case, side by side |
+| `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation and the APB slave's proof, each with its failing case, side by side |
 | `make partition-place`, `make partition-final` | the partition to placement, or to its routed database, netlist, SPEF and GDS |
 | `make partition-views` | the partition's LEF and one Liberty view a corner, from its routed database (`PARTITION_VIEW_SOURCE=5_place.odb` or `7_route_global.odb` for an earlier start of the top; views from the placed partition have no clock insertion delay and serve the top's placement only, r09) |
 | `make top-place`, `make top-final` | the top to placement, or to its routed database, netlist, SPEF and GDS |
