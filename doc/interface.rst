@@ -214,8 +214,10 @@ Registers
 ---------
 
 The APB slave is APB3 at ``pclk``. Registers are 32 bits at word offsets. An
-access completes in a few ``pclk`` cycles because it crosses into the core
-clock domain (``apb_pready`` is low until then). Unused offsets read 0 and
+access crosses into the core clock domain, and ``apb_pready`` stays low until
+the core has answered. Outside a reset, an access has at most six wait states
+at the rated clocks. ``pclk`` may be stopped while no APB access is in
+progress. Unused offsets read 0 and
 ignore writes. No writable field is wider than 16 bits, so
 ``apb_pwdata[31:16]`` is ignored. Bits outside a register's fields read 0 and
 ignore writes. Only a write to a read-only register sets ``apb_pslverr``, and
