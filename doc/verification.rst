@@ -115,6 +115,13 @@ counters              ACCEPTED, RELEASED and RETURNED equal the bench's own coun
                       the last core reset; the return kinds add up to RETURNED
 ===================== ===================================================================
 
+The overrun run also books descriptors by cycle for many connections at
+once, and a single process drives them onto ``in_*`` in the booked cycles. Each
+of these trials judges its own descriptors by the data, fate and order rules
+and names itself and its parameters in a failure, so the scoreboard leaves
+their handles to it. A trial that did not get its planned spacing at the port
+fails as well.
+
 Generated traffic keeps each connection within half a window of its lowest
 PSN that has not left, and starts connections at PSN 16 or above, where a new
 context takes its head WINDOW/2 below the first PSN. Near the PSN wrap the
@@ -256,8 +263,23 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        expiry, back-to-back arrivals out of order to one context
        of every partition, offsets 2^23 - 1 and 2^23, duplicates behind the
        head, a window across 2^24 with an early skip and an overrun across it,
-       and in-order cut-through over the wrap.
-     - overrun, early skip, PSN wrap
+       and in-order cut-through over the wrap. Then three sets of timed
+       trials. In the skip on arrival, a new connection holds P at slot 8, P + 8
+       follows in the next cycle and P - 2 comes s cycles after that, for s from
+       1 to 41, one trial per partition at a time at TICK_PERIOD 0xFFFF. P - 2
+       must be returned as a duplicate, P must leave before P + 1 is sent 60
+       cycles later, and P to P + 16 must leave in order. In the skip on expiry,
+       a new connection holds PSN 10 behind the gap 0 to 9 and sends PSN 4 d
+       cycles later, for every d from two tick periods less 10 to three tick
+       periods plus 110, at TICK_PERIOD 16, 23 and 30. Trials start one tick
+       period apart in each of four partitions, so each partition sees one phase
+       of its age tick. PSN 4 must leave as PSN 4 before PSN 10 or be returned.
+       In the burst loss, at TICK_PERIOD 256, a connection in each partition
+       sends PSN 0 to 39 one every 8 cycles, loses L PSNs (L from 17 to 32) and
+       sends 384 more. Every later descriptor must leave in order, the first
+       within three tick periods plus 100 cycles of its arrival, and OVERRUNS
+       must rise by one for each loss.
+     - overrun, early skip, gap skip timing, burst loss, PSN wrap
    * - ``+test=apb``
      - The reset value of every register, every read-write field with its width
        and side effect (INGRESS_HOLD on ``in_ready``, mask, clamp on STATUS,

@@ -98,7 +98,10 @@ module pollux_rob_tb;
   bit sent_copy [MAX_HANDLES];
   bit sent_tracked [MAX_HANDLES];
   bit sent_loose [MAX_HANDLES];
+  bit sent_judged [MAX_HANDLES];
   longint exit_cycle [MAX_HANDLES];
+  logic [127:0] exit_desc [MAX_HANDLES];
+  bit exit_released [MAX_HANDLES];
   int next_handle;
   int live_total;
 
@@ -316,6 +319,7 @@ module pollux_rob_tb;
     sent_copy[handle] = copy;
     sent_tracked[handle] = tracked;
     sent_loose[handle] = 1'b0;
+    sent_judged[handle] = 1'b0;
     sent_cycle[handle] = cycle + 1;
     sent_state[handle] = loss_partitions[partition_now(connection)] ? STATE_MAY_LOSE : STATE_LIVE;
     if (sent_state[handle] == STATE_LIVE)
@@ -366,23 +370,29 @@ module pollux_rob_tb;
     end
     connection = sent_connection[handle];
     psn = psn_of(desc);
-    if (desc !== sent_desc[handle])
-      fail($sformatf("handle %0d left as %h, entered as %h", handle, desc, sent_desc[handle]));
-    if (sent_expect[handle] == EXPECT_RETURN)
-      fail($sformatf("handle %0d (psn %0d) released, its handle should have been returned",
-                     handle, psn));
-    step = psn_ahead(last_psn[connection], psn);
-    if (has_last[connection] && (step == 0 || step >= PSN_HALF)) begin
-      if (!sent_loose[handle])
-        fail($sformatf("connection %0d released psn %0d after psn %0d", connection, psn,
-                       last_psn[connection]));
-    end else begin
-      last_psn[connection] = psn;
-      has_last[connection] = 1'b1;
+    exit_desc[handle] = desc;
+    exit_released[handle] = 1'b1;
+
+    // a judged handle is checked, with its trial's name, by the task that sent it
+    if (!sent_judged[handle]) begin
+      if (desc !== sent_desc[handle])
+        fail($sformatf("handle %0d left as %h, entered as %h", handle, desc, sent_desc[handle]));
+      if (sent_expect[handle] == EXPECT_RETURN)
+        fail($sformatf("handle %0d (psn %0d) released, its handle should have been returned",
+                       handle, psn));
+      step = psn_ahead(last_psn[connection], psn);
+      if (has_last[connection] && (step == 0 || step >= PSN_HALF)) begin
+        if (!sent_loose[handle])
+          fail($sformatf("connection %0d released psn %0d after psn %0d", connection, psn,
+                         last_psn[connection]));
+      end else begin
+        last_psn[connection] = psn;
+        has_last[connection] = 1'b1;
+      end
+      if (sent_rank[handle] >= 0 && sent_rank[handle] != released_count[connection])
+        fail($sformatf("connection %0d psn %0d left as release %0d, expected %0d", connection,
+                       psn, released_count[connection], sent_rank[handle]));
     end
-    if (sent_rank[handle] >= 0 && sent_rank[handle] != released_count[connection])
-      fail($sformatf("connection %0d psn %0d left as release %0d, expected %0d", connection, psn,
-                     released_count[connection], sent_rank[handle]));
     released_count[connection]++;
     if (trace)
       note($sformatf("out handle %0d connection %0d psn %0d", handle, connection, psn));
@@ -403,13 +413,14 @@ module pollux_rob_tb;
       fail($sformatf("cr_handle %0d is not outstanding", handle));
       return;
     end
-    if (sent_expect[handle] == EXPECT_RELEASE)
+    if (sent_expect[handle] == EXPECT_RELEASE && !sent_judged[handle])
       fail($sformatf("handle %0d (psn %0d) returned, it should have been released", handle,
                      psn_of(sent_desc[handle])));
     if (sent_state[handle] == STATE_LIVE)
       live_total--;
     sent_state[handle] = STATE_DONE;
     exit_cycle[handle] = cycle;
+    exit_released[handle] = 1'b0;
     returned_total++;
     if (trace)
       note($sformatf("cr  handle %0d connection %0d psn %0d", handle, sent_connection[handle],
@@ -1814,6 +1825,432 @@ module pollux_rob_tb;
     apb_expect(REG_TICK_PERIOD, TICK_RESET);
   endtask
 
+  // timed trials on many connections at once
+
+  logic [127:0] timetable [longint];
+  logic [127:0] timetable_backlog [$];
+  bit timetable_run;
+  bit timetable_busy;
+  int lanes_running;
+
+  function automatic bit cycle_free(input longint at);
+    return at > cycle && !timetable.exists(at);
+  endfunction
+
+  function automatic longint book_from(input longint at, input logic [127:0] desc);
+    while (!cycle_free(at))
+      at++;
+    timetable[at] = desc;
+    return at;
+  endfunction
+
+  // Trials book their descriptors by cycle and this one process drives in_*. A descriptor
+  // that meets in_ready low goes late, so every trial judges the spacing it actually got.
+  task automatic drive_timetable();
+    logic [127:0] desc;
+    timetable_busy = 1'b1;
+    while (timetable_run || timetable.num() > 0 || timetable_backlog.size() > 0) begin
+      if (timetable.exists(cycle)) begin
+        timetable_backlog.push_back(timetable[cycle]);
+        timetable.delete(cycle);
+      end
+      if (timetable_backlog.size() > 0) begin
+        desc = timetable_backlog[0];
+        in_data = desc;
+        in_valid = 1'b1;
+        if (in_ready === 1'b1) begin
+          accept(desc, EXPECT_EITHER, -1, 1'b0, 1'b0);
+          sent_judged[handle_of(desc)] = 1'b1;
+          void'(timetable_backlog.pop_front());
+        end
+      end else begin
+        in_valid = 1'b0;
+      end
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    timetable_busy = 1'b0;
+  endtask
+
+  task automatic start_timetable();
+    timetable_run = 1'b1;
+    fork
+      drive_timetable();
+    join_none
+    @(negedge clk);
+  endtask
+
+  task automatic stop_timetable();
+    timetable_run = 1'b0;
+    while (timetable_busy)
+      @(negedge clk);
+  endtask
+
+  function automatic bit all_left(input int first, input int count);
+    for (int handle = first; handle < first + count; handle++)
+      if (sent_state[handle] != STATE_DONE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_left(input int first, input int count, input longint limit);
+    while (!all_left(first, count) && cycle < limit)
+      @(negedge clk);
+  endtask
+
+  // empty string when the handle left on out_* exactly as it entered
+  function automatic string release_problem(input int handle);
+    int psn;
+    psn = psn_of(sent_desc[handle]);
+    if (sent_state[handle] != STATE_DONE)
+      return $sformatf("psn %0d (handle %0d) never left", psn, handle);
+    if (!exit_released[handle])
+      return $sformatf("psn %0d (handle %0d) was returned, expected released", psn, handle);
+    if (exit_desc[handle] !== sent_desc[handle])
+      return $sformatf("psn %0d (handle %0d) left as psn %0d, %h entered as %h", psn, handle,
+                       psn_of(exit_desc[handle]), exit_desc[handle], sent_desc[handle]);
+    return "";
+  endfunction
+
+  function automatic string return_problem(input int handle);
+    int psn;
+    psn = psn_of(sent_desc[handle]);
+    if (sent_state[handle] != STATE_DONE)
+      return $sformatf("psn %0d (handle %0d) never left", psn, handle);
+    if (exit_released[handle] && psn_of(exit_desc[handle]) != psn)
+      return $sformatf("psn %0d (handle %0d) was released as psn %0d, expected a duplicate", psn,
+                       handle, psn_of(exit_desc[handle]));
+    if (exit_released[handle])
+      return $sformatf("psn %0d (handle %0d) was released, expected a duplicate", psn, handle);
+    return "";
+  endfunction
+
+  task automatic empty_partitions(input string what);
+    write_tick(8);
+    apb_poll(REG_STATUS, 32'hFF, 32'hFF, 40, what);
+  endtask
+
+  // Skip on arrival. A new connection stores P at slot 8 (head P - 8), and P + 8 arrives in
+  // the next cycle, beyond the window with the head slot missing, so the gap is skipped at
+  // once and P leaves. P - 2 follows s cycles after P + 8 and is then behind the head, so it
+  // must come back as a duplicate for every s. P + 1 to P + 16 follow 60 cycles later.
+  // Every partition runs one trial at a time.
+  localparam int ARRIVAL_SPACINGS = 41;
+  localparam int ARRIVAL_SENDS = 18;
+  int arrival_first [ARRIVAL_SPACINGS + 1];
+
+  task automatic skip_on_arrival_lane(input int partition);
+    int connection;
+    int head_psn;
+    longint start;
+    longint next;
+    for (int spacing = partition + 1; spacing <= ARRIVAL_SPACINGS; spacing += PARTITIONS) begin
+      head_psn = 1000 * spacing + 4000 + spacing;
+      connection = add_connection(partition, spacing, head_psn);
+      start = cycle + 2;
+      while (!cycle_free(start) || !cycle_free(start + 1) || !cycle_free(start + 1 + spacing))
+        start++;
+
+      // handles in order: P, P + 8, P - 2, P + 1 to P + 7, P + 9 to P + 16
+      arrival_first[spacing] = next_handle;
+      timetable[start] = new_descriptor(connection, head_psn);
+      timetable[start + 1] = new_descriptor(connection, head_psn + 8);
+      timetable[start + 1 + spacing] = new_descriptor(connection, head_psn - 2);
+      next = start + 61 + spacing;
+      for (int step = 1; step <= 16; step++)
+        if (step != 8)
+          next = book_from(next, new_descriptor(connection, head_psn + step)) + 1;
+      wait_left(arrival_first[spacing], ARRIVAL_SENDS, next + 300);
+    end
+    lanes_running--;
+  endtask
+
+  // handle of P + step, from the booking order above
+  function automatic int arrival_handle(input int first, input int step);
+    if (step == 0)
+      return first;
+    if (step == 8)
+      return first + 1;
+    return step < 8 ? first + 2 + step : first + 1 + step;
+  endfunction
+
+  function automatic string judge_arrival_skip(input int spacing);
+    int first;
+    int handle;
+    string problem;
+    first = arrival_first[spacing];
+    if (sent_cycle[first + 1] != sent_cycle[first] + 1
+        || sent_cycle[first + 2] != sent_cycle[first + 1] + spacing)
+      return $sformatf("sent %0d and %0d cycles apart, planned 1 and %0d",
+                       sent_cycle[first + 1] - sent_cycle[first],
+                       sent_cycle[first + 2] - sent_cycle[first + 1], spacing);
+    problem = return_problem(first + 2);
+    if (problem != "")
+      return problem;
+    for (int step = 0; step <= 16; step++) begin
+      handle = arrival_handle(first, step);
+      problem = release_problem(handle);
+      if (problem != "")
+        return problem;
+      if (step > 0 && exit_cycle[handle] <= exit_cycle[arrival_handle(first, step - 1)])
+        return $sformatf("psn %0d left before psn %0d", psn_of(sent_desc[handle]),
+                         psn_of(sent_desc[handle]) - 1);
+    end
+    if (exit_cycle[first] >= sent_cycle[first + 3])
+      return $sformatf("P (psn %0d) left %0d cycles after P + 8, once P + 1 had entered",
+                       psn_of(sent_desc[first]), exit_cycle[first] - sent_cycle[first + 1]);
+    return "";
+  endfunction
+
+  task automatic skip_on_arrival_trials();
+    string problem;
+    string listed;
+    int wrong;
+    empty_partitions("before the skips on arrival");
+    write_tick(32'hFFFF);
+    start_timetable();
+    lanes_running = PARTITIONS;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      automatic int lane = partition;
+      fork
+        skip_on_arrival_lane(lane);
+      join_none
+    end
+    wait (lanes_running == 0);
+    stop_timetable();
+
+    wrong = 0;
+    listed = "";
+    for (int spacing = 1; spacing <= ARRIVAL_SPACINGS; spacing++) begin
+      problem = judge_arrival_skip(spacing);
+      if (problem != "") begin
+        note($sformatf("skip on arrival, s = %0d: %s", spacing, problem));
+        wrong++;
+        listed = $sformatf("%s %0d", listed, spacing);
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("skip on arrival: %0d of %0d trials wrong, s =%s", wrong, ARRIVAL_SPACINGS,
+                     listed));
+  endtask
+
+  // Skip on expiry. A new connection holds PSN 10 behind the gap 0 to 9, and PSN 4 follows
+  // d cycles later, for every d from two tick periods less 10 to three tick periods plus
+  // 110, so that in some trial PSN 4 arrives while the expired gap is skipped. A lane of
+  // trials starts one per tick period in its partition, so all its trials see one phase of
+  // the age tick, and the four lanes see four phases. PSN 4 must leave as PSN 4 before
+  // PSN 10, or come back as a duplicate.
+  localparam int EXPIRY_LANES = 4;
+  localparam int MAX_EXPIRY_TRIALS = EXPIRY_LANES * 160;
+  int expiry_first [MAX_EXPIRY_TRIALS];
+  int expiry_spacing [MAX_EXPIRY_TRIALS];
+  int expiry_count;
+
+  task automatic skip_on_expiry_lane(input int partition, input int tick, input longint start);
+    int spacings [$];
+    int chosen;
+    int connection;
+    longint slot;
+    for (int spacing = 2 * tick - 10; spacing <= 3 * tick + 110; spacing++)
+      spacings.push_back(spacing);
+    slot = start;
+    while (spacings.size() > 0) begin
+      while (cycle < slot - 2)
+        @(negedge clk);
+      chosen = -1;
+      for (int index = 0; index < spacings.size() && chosen < 0 && cycle_free(slot); index++)
+        if (cycle_free(slot + spacings[index]))
+          chosen = index;
+      if (chosen >= 0) begin
+        connection = add_connection(partition, expiry_count % 128, 10);
+        expiry_first[expiry_count] = next_handle;
+        expiry_spacing[expiry_count] = spacings[chosen];
+        expiry_count++;
+        timetable[slot] = new_descriptor(connection, 10);
+        timetable[slot + spacings[chosen]] = new_descriptor(connection, 4);
+        spacings.delete(chosen);
+      end
+      slot += tick;
+    end
+    lanes_running--;
+  endtask
+
+  function automatic string judge_expiry_skip(input int trial, input int tick);
+    int held;
+    int late;
+    string problem;
+    held = expiry_first[trial];
+    late = held + 1;
+    if (sent_cycle[late] - sent_cycle[held] != expiry_spacing[trial])
+      return $sformatf("psn 4 sent %0d cycles after psn 10, planned %0d",
+                       sent_cycle[late] - sent_cycle[held], expiry_spacing[trial]);
+    problem = release_problem(held);
+    if (problem != "")
+      return problem;
+    if (sent_state[late] != STATE_DONE)
+      return $sformatf("psn 4 (handle %0d) never left", late);
+    if (!exit_released[late])
+      return "";
+    problem = release_problem(late);
+    if (problem != "")
+      return problem;
+    if (sent_cycle[late] < exit_cycle[held] && exit_cycle[late] > exit_cycle[held])
+      return $sformatf("psn 4 (handle %0d) left after psn 10", late);
+
+    // the context stays allocated for two tick periods after its window empties, less the
+    // pipeline on either side
+    if (sent_cycle[late] >= exit_cycle[held]
+        && sent_cycle[late] < exit_cycle[held] + 2 * tick - 40)
+      return $sformatf("psn 4 (handle %0d) entered %0d cycles after psn 10 left and was %s",
+                       late, sent_cycle[late] - exit_cycle[held],
+                       "released, expected a duplicate");
+    return "";
+  endfunction
+
+  task automatic skip_on_expiry_trials(input int tick, input int round, inout int trials,
+                                       inout int wrong, inout string listed);
+    longint start;
+    int last;
+    string problem;
+    empty_partitions($sformatf("before the skips on expiry at tick period %0d", tick));
+    write_tick(tick);
+    wait_cycles(2 * tick);
+    expiry_count = 0;
+    start_timetable();
+    start = cycle + 8;
+    lanes_running = EXPIRY_LANES;
+    for (int lane = 0; lane < EXPIRY_LANES; lane++) begin
+      automatic int partition = (2 * lane + round) % PARTITIONS;
+      automatic longint lane_start = start + lane * (tick / EXPIRY_LANES + 1);
+      fork
+        skip_on_expiry_lane(partition, tick, lane_start);
+      join_none
+    end
+    wait (lanes_running == 0);
+    last = next_handle;
+    wait_left(expiry_first[0], last - expiry_first[0], cycle + 8 * tick + 400);
+    stop_timetable();
+
+    for (int trial = 0; trial < expiry_count; trial++) begin
+      problem = judge_expiry_skip(trial, tick);
+      if (problem != "") begin
+        note($sformatf("skip on expiry, tick period %0d, d = %0d: %s", tick,
+                       expiry_spacing[trial], problem));
+        wrong++;
+        listed = $sformatf("%s %0d/%0d", listed, tick, expiry_spacing[trial]);
+      end
+    end
+    trials += expiry_count;
+  endtask
+
+  // Burst loss. A connection sends PSN 0 to 39 in order, one every 8 cycles, loses the next
+  // L PSNs and goes on from 40 + L for 12 tick periods. Nothing is held when 40 + L arrives
+  // beyond the window, so the context is re-based on it, and every later descriptor must
+  // leave in order, the first within the gap expiry bound after it entered. OVERRUNS
+  // counts one re-basing arrival for each loss. Eight connections, one per partition, with
+  // eight lengths at a time.
+  localparam int LOSS_TICK = 256;
+  localparam int LOSS_BEFORE = 40;
+  localparam int LOSS_AFTER = 12 * LOSS_TICK / 8;
+  localparam int LOSS_BOUND = 3 * LOSS_TICK + EXPIRY_CYCLES + 20;
+  int loss_first [PARTITIONS];
+
+  function automatic string judge_burst_loss(input int partition);
+    int first;
+    int returned;
+    string problem;
+    string first_problem;
+    first = loss_first[partition];
+    returned = 0;
+    first_problem = "";
+    for (int index = 0; index < LOSS_BEFORE + LOSS_AFTER; index++) begin
+      problem = release_problem(first + index);
+      if (problem == "" && index > 0 && exit_cycle[first + index] <= exit_cycle[first + index - 1])
+        problem = $sformatf("psn %0d left before psn %0d", psn_of(sent_desc[first + index]),
+                            psn_of(sent_desc[first + index - 1]));
+      if (sent_state[first + index] == STATE_DONE && !exit_released[first + index])
+        returned++;
+      if (problem != "" && first_problem == "")
+        first_problem = problem;
+    end
+    if (first_problem != "")
+      return $sformatf("%0d of %0d returned, first fault: %s", returned,
+                       LOSS_BEFORE + LOSS_AFTER, first_problem);
+    if (exit_cycle[first + LOSS_BEFORE] - sent_cycle[first + LOSS_BEFORE] > LOSS_BOUND)
+      return $sformatf("psn %0d left %0d cycles after it entered, at most %0d",
+                       psn_of(sent_desc[first + LOSS_BEFORE]),
+                       exit_cycle[first + LOSS_BEFORE] - sent_cycle[first + LOSS_BEFORE],
+                       LOSS_BOUND);
+    return "";
+  endfunction
+
+  task automatic burst_loss_batch(input int shortest, inout int wrong, inout string listed);
+    longint start;
+    int connection;
+    int psn;
+    string problem;
+    logic [31:0] overruns_before;
+    logic [31:0] overruns_after;
+    apb_read(REG_OVERRUNS, overruns_before);
+    start_timetable();
+    start = cycle + 8;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      connection = add_connection(partition, shortest + partition, 0);
+      loss_first[partition] = next_handle;
+      for (int index = 0; index < LOSS_BEFORE + LOSS_AFTER; index++) begin
+        psn = index < LOSS_BEFORE ? index : index + shortest + partition;
+        timetable[start + partition + 8 * index] = new_descriptor(connection, psn);
+      end
+    end
+    wait_left(loss_first[0], next_handle - loss_first[0],
+              start + 8 * (LOSS_BEFORE + LOSS_AFTER) + LOSS_BOUND + 200);
+    stop_timetable();
+
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      problem = judge_burst_loss(partition);
+      if (problem != "") begin
+        note($sformatf("burst loss, L = %0d: %s", shortest + partition, problem));
+        wrong++;
+        listed = $sformatf("%s %0d", listed, shortest + partition);
+      end
+    end
+    apb_read(REG_OVERRUNS, overruns_after);
+    if (overruns_after - overruns_before != PARTITIONS) begin
+      note($sformatf("burst loss, L = %0d to %0d: OVERRUNS rose by %0d, expected %0d", shortest,
+                     shortest + PARTITIONS - 1, overruns_after - overruns_before, PARTITIONS));
+      wrong++;
+      listed = $sformatf("%s OVERRUNS", listed);
+    end
+  endtask
+
+  task automatic window_trials();
+    int ticks [3];
+    int trials;
+    int wrong;
+    string listed;
+    skip_on_arrival_trials();
+
+    ticks = '{16, 23, 30};
+    trials = 0;
+    wrong = 0;
+    listed = "";
+    foreach (ticks[index])
+      skip_on_expiry_trials(ticks[index], index, trials, wrong, listed);
+    if (wrong > 0)
+      fail($sformatf("skip on expiry: %0d of %0d trials wrong, tick period/d =%s", wrong, trials,
+                     listed));
+
+    empty_partitions("before the burst losses");
+    write_tick(LOSS_TICK);
+    wrong = 0;
+    listed = "";
+    burst_loss_batch(WINDOW + 1, wrong, listed);
+    burst_loss_batch(WINDOW + 1 + PARTITIONS, wrong, listed);
+    if (wrong > 0)
+      fail($sformatf("burst loss: %0d of %0d checks wrong, L =%s", wrong, 2 * PARTITIONS + 2,
+                     listed));
+  endtask
+
   // main sequence
 
   initial begin
@@ -1853,6 +2290,9 @@ module pollux_rob_tb;
     loss_partitions = '0;
     traffic_run = 1'b0;
     traffic_busy = 1'b0;
+    timetable_run = 1'b0;
+    timetable_busy = 1'b0;
+    lanes_running = 0;
     stopping = 1'b0;
     pready_watch = 1'b0;
     pready_in_reset = 1'b0;
@@ -1865,6 +2305,7 @@ module pollux_rob_tb;
     clear_tallies();
     for (int handle = 0; handle < MAX_HANDLES; handle++) begin
       sent_state[handle] = STATE_FREE;
+      sent_judged[handle] = 1'b0;
       exit_cycle[handle] = 0;
     end
 
@@ -1968,6 +2409,7 @@ module pollux_rob_tb;
     @(test_start);
     if (test_name == "overrun") begin
       run_case("tests/cases/overrun.hex");
+      window_trials();
       test_done = 1'b1;
     end
   end
