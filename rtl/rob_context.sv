@@ -27,8 +27,13 @@ module rob_context
   // cache updates
   input  logic                                       window_head_write,
   input  logic [CACHE_ENTRIES-1:0]                   window_head_entry,
+  input  logic                                       window_rebase,
+  input  logic [PSN_BITS-1:0]                        window_rebase_head,
   input  logic                                       engine_head_write,
   input  logic [CACHE_ENTRIES-1:0]                   engine_head_entry,
+  input  logic                                       engine_head_skip,
+  input  logic [SLOT_BITS-1:0]                       engine_skip_slot,
+  input  logic                                       engine_skip_wrap,
   input  logic                                       ready_set,
   input  logic [CACHE_ENTRIES-1:0]                   ready_set_entry,
   input  logic                                       ready_clear,
@@ -122,6 +127,7 @@ module rob_context
   logic [PSN_BITS-SLOT_BITS-1:0]  c3_less_upper_less;
   logic [PSN_BITS-1:0]            initial_head;
   logic [CACHE_ENTRIES-1:0][PSN_BITS-1:0]     cache_head_next;
+  logic [CACHE_ENTRIES-1:0][PSN_BITS-1:0]     cache_head_skip;
   logic [PSN_BITS-1:0]            write_back_head;
   logic                           write_back_way;
   logic [SET_BITS-1:0]            write_back_set;
@@ -290,17 +296,24 @@ module rob_context
           cache_way[e] <= fill_word[PSN_BITS];
           cache_set[e] <= fill_word[PSN_BITS+SET_BITS:PSN_BITS+1];
         end
+      end else if (window_rebase && window_head_entry[e]) begin
+        cache_head[e] <= window_rebase_head;
+      end else if (engine_head_skip && engine_head_entry[e]) begin
+        cache_head[e] <= cache_head_skip[e];
       end else if ((window_head_write && window_head_entry[e]) || (engine_head_write && engine_head_entry[e])) begin
         cache_head[e] <= cache_head_next[e];
       end
     end
   end
 
-  // a cut-through and a released or skipped slot each move the head by one, and never
-  // on the same entry in one cycle, so every entry keeps its own incremented head
+  // the window stage and the release engine never move the head of one entry in the
+  // same cycle, so every entry keeps its own incremented and skipped heads
   always_comb begin
     for (int e = 0; e < CACHE_ENTRIES; e++) begin
       cache_head_next[e] = cache_head[e] + 1'b1;
+      cache_head_skip[e][SLOT_BITS-1:0] = engine_skip_slot;
+      cache_head_skip[e][PSN_BITS-1:SLOT_BITS] = cache_head[e][PSN_BITS-1:SLOT_BITS]
+                                                 + (PSN_BITS-SLOT_BITS)'(engine_skip_wrap);
     end
   end
 

@@ -115,7 +115,12 @@ module rob_partition
   logic [1:0][CACHE_ENTRIES-1:0]              held_entry;
   logic                                       window_head_write;
   logic [CACHE_ENTRIES-1:0]                   window_head_entry;
+  logic                                       window_rebase;
+  logic [PSN_BITS-1:0]                        window_rebase_head;
   logic                                       engine_head_write;
+  logic                                       engine_head_skip;
+  logic [SLOT_BITS-1:0]                       engine_skip_slot;
+  logic                                       engine_skip_wrap;
   logic                                       gap_open;
   logic                                       gap_close;
   logic [CACHE_ENTRIES-1:0]                   skip_request;
@@ -169,7 +174,7 @@ module rob_partition
   logic [SLOT_DATA_BITS-1:0]                  through_data;
   logic                                       return_valid;
   logic [HANDLE_BITS-1:0]                     return_handle;
-  logic [2:0]                                 return_event;
+  logic [1:0]                                 return_event;
   logic                                       window_busy;
   logic                                       window_empty;
   logic                                       clear_slot;
@@ -180,7 +185,6 @@ module rob_partition
   logic [CONTEXT_BITS-1:0]                    pick_context;
   logic                                       pick_taken;
   logic                                       sweep_urgent;
-  logic                                       engine_head_moved;
   logic                                       engine_gap_write;
   logic                                       engine_gap_value;
   logic                                       read_free;
@@ -282,8 +286,13 @@ module rob_partition
     .wanted_taken(wanted_taken),
     .window_head_write(window_head_write),
     .window_head_entry(window_head_entry),
+    .window_rebase(window_rebase),
+    .window_rebase_head(window_rebase_head),
     .engine_head_write(engine_head_write),
     .engine_head_entry(engine_entry),
+    .engine_head_skip(engine_head_skip),
+    .engine_skip_slot(engine_skip_slot),
+    .engine_skip_wrap(engine_skip_wrap),
     .ready_set(gap_close),
     .ready_set_entry(window_head_entry),
     .ready_clear(ready_clear),
@@ -350,7 +359,8 @@ module rob_partition
     .held_entry(held_entry),
     .cache_head(cache_head),
     .cache_row(cache_row),
-    .engine_head_moved(engine_head_moved),
+    .engine_head_moved(engine_head_write),
+    .engine_head_skip(engine_head_skip),
     .engine_context(engine_context),
     .release_pending(read_pending),
     .release_pending_context(read_pending_context),
@@ -361,6 +371,8 @@ module rob_partition
     .set_index(set_index),
     .head_write(window_head_write),
     .head_entry(window_head_entry),
+    .rebase(window_rebase),
+    .rebase_head(window_rebase_head),
     .window_arrival(window_arrival),
     .window_context(window_context),
     .gap_open(gap_open),
@@ -414,12 +426,12 @@ module rob_partition
     .row_empty(row_empty),
     .window_arrival(window_arrival),
     .window_context(window_context),
-    .window_head_moved(window_head_write),
+    .window_head_moved(window_head_write || window_rebase),
     .window_gap_open(gap_open),
     .window_gap_close(gap_close),
     .engine_busy(engine_busy),
     .engine_context(engine_context),
-    .engine_head_moved(engine_head_moved),
+    .engine_head_moved(engine_head_write),
     .engine_gap_write(engine_gap_write),
     .engine_gap_value(engine_gap_value),
     .ready_clear(context_ready_clear),
@@ -485,7 +497,9 @@ module rob_partition
     .clear_slot(clear_slot),
     .clear_index(clear_index),
     .head_write(engine_head_write),
-    .head_moved(engine_head_moved),
+    .head_skip(engine_head_skip),
+    .skip_slot(engine_skip_slot),
+    .skip_wrap(engine_skip_wrap),
     .gap_write(engine_gap_write),
     .gap_value(engine_gap_value),
     .ready_clear(ready_clear),
@@ -573,8 +587,8 @@ module rob_partition
       st_idle <= (allocated == '0) && arrival_empty && lookup_empty && context_empty && window_empty
                  && banks_empty && egress_empty && !engine_busy;
       st_event[EVENT_DUPLICATE] <= return_valid && return_event[0];
-      st_event[EVENT_OVERRUN] <= return_valid && return_event[1];
-      st_event[EVENT_NO_CONTEXT] <= return_valid && return_event[2];
+      st_event[EVENT_OVERRUN] <= window_rebase;
+      st_event[EVENT_NO_CONTEXT] <= return_valid && return_event[1];
       st_event[EVENT_GAP_SKIP] <= gap_skipped;
     end
   end

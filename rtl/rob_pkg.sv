@@ -45,7 +45,7 @@ package rob_pkg;
   localparam int DP_BUFFER_DEPTH = 8;
   localparam int ROW_BUFFER_DEPTH = 7;
 
-  // handle return kinds, also the event strobe order
+  // event strobes
   localparam int EVENT_DUPLICATE = 0;
   localparam int EVENT_OVERRUN = 1;
   localparam int EVENT_NO_CONTEXT = 2;

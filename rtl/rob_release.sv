@@ -59,7 +59,9 @@ module rob_release
   output logic                                       clear_slot,
   output logic [SLOT_BITS-1:0]                       clear_index,
   output logic                                       head_write,
-  output logic                                       head_moved,
+  output logic                                       head_skip,
+  output logic [SLOT_BITS-1:0]                       skip_slot,
+  output logic                                       skip_wrap,
   output logic                                       gap_write,
   output logic                                       gap_value,
   output logic                                       ready_clear,
@@ -79,7 +81,6 @@ module rob_release
   } state_t;
 
   state_t                      state;
-  logic                        skipping;
   logic [WAIT_BITS-1:0]        wait_cycles;
   logic                        forced;
 
@@ -102,6 +103,7 @@ module rob_release
   logic                        next_held;
   logic                        anything_held;
   logic                        others_held;
+  logic [WINDOW-1:0]           from_head;
   logic                        expired;
   logic                        skip;
   logic                        go;
@@ -116,6 +118,21 @@ module rob_release
       lower = lower | (lower << span);
     end
     return bits & ~lower;
+  endfunction
+
+  // lowest set bit as an index, by a tree of two-way choices
+  function automatic logic [SLOT_BITS-1:0] lowest_slot(input logic [WINDOW-1:0] bits);
+    logic [WINDOW-1:0]                any;
+    logic [WINDOW-1:0][SLOT_BITS-1:0] index;
+    any = bits;
+    index = '0;
+    for (int level = 0; level < SLOT_BITS; level++) begin
+      for (int node = 0; node < (WINDOW >> (level + 1)); node++) begin
+        index[node] = any[2 * node] ? index[2 * node] : (index[2 * node + 1] | SLOT_BITS'(1 << level));
+        any[node] = any[2 * node] || any[2 * node + 1];
+      end
+    end
+    return index[0];
   endfunction
 
   assign busy = (state != IDLE);
@@ -218,7 +235,7 @@ module rob_release
   assign anything_held = (row != '0);
   assign others_held = ((row & ~(WINDOW'(1) << head_slot)) != '0);
   assign expired = flush || gap_expired[service_context] || ((skip_request & service_entry) != '0);
-  assign skip = !head_held && anything_held && (skipping || expired);
+  assign skip = !head_held && anything_held && expired;
   assign go = head_held && release_room && read_free;
   assign run_end = !head_held && !skip;
 
@@ -233,10 +250,16 @@ module rob_release
   assign clear_slot = active && go;
   assign clear_index = head_slot;
   assign head_write = active && (go || skip);
-  assign head_moved = head_write;
   assign gap_write = active && (go || run_end);
   assign gap_value = (run_end && anything_held) || (last_go && take && others_held);
-  assign gap_skipped = active && skip && !skipping;
+  assign gap_skipped = active && skip;
+
+  // a skip puts the head on the first held slot after it in one step, wrapping
+  // into the next row of slots when none is held above the head slot
+  assign from_head = row & ~((WINDOW'(1) << head_slot) - 1'b1);
+  assign skip_wrap = (from_head == '0);
+  assign skip_slot = skip_wrap ? lowest_slot(row) : lowest_slot(from_head);
+  assign head_skip = active && skip;
 
   assign free = active && run_end && (flush || idle_expired[service_context]) && !anything_held
                 && !context_busy && invalidate_ready;
@@ -265,7 +288,6 @@ module rob_release
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
-      skipping <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -291,9 +313,6 @@ module rob_release
           state <= IDLE;
         end
       endcase
-      if (active) begin
-        skipping <= skip;
-      end
     end
   end
 

@@ -25,6 +25,7 @@ module rob_window
   input  logic [CACHE_ENTRIES-1:0][PSN_BITS-1:0] cache_head,
   input  logic [CACHE_ENTRIES-1:0][WINDOW-1:0]   cache_row,
   input  logic                                   engine_head_moved,
+  input  logic                                   engine_head_skip,
   input  logic [CONTEXT_BITS-1:0]                engine_context,
   input  logic                                   release_pending,
   input  logic [CONTEXT_BITS-1:0]                release_pending_context,
@@ -39,6 +40,8 @@ module rob_window
   output logic [SLOT_BITS-1:0]                   set_index,
   output logic                                   head_write,
   output logic [CACHE_ENTRIES-1:0]               head_entry,
+  output logic                                   rebase,
+  output logic [PSN_BITS-1:0]                    rebase_head,
   output logic                                   window_arrival,
   output logic [CONTEXT_BITS-1:0]                window_context,
   output logic                                   gap_open,
@@ -57,7 +60,7 @@ module rob_window
   output logic [SLOT_DATA_BITS-1:0]              through_data,
   output logic                                   return_valid,
   output logic [HANDLE_BITS-1:0]                 return_handle,
-  output logic [2:0]                             return_event,
+  output logic [1:0]                             return_event,
 
   input  logic [CONTEXT_BITS-1:0]                guard_context,
   output logic                                   guard_busy,
@@ -72,6 +75,7 @@ module rob_window
   logic [1:0][PSN_BITS-1:0]              held_offset;
   logic [1:0]                            held_inside;
   logic [1:0]                            held_zero;
+  logic [1:0]                            held_stale;
 
   logic                                  current_valid;
   logic                                  current_no_context;
@@ -84,7 +88,7 @@ module rob_window
   logic                                  at_head;
   logic                                  head_held;
   logic [1:0]                            judged_duplicate;
-  logic [1:0]                            judged_overrun;
+  logic [1:0]                            judged_rebase;
   logic [1:0]                            judged_wait_head;
   logic [1:0]                            judged_wait_gap;
   logic [1:0]                            judged_cut_through;
@@ -92,7 +96,10 @@ module rob_window
   logic [1:0]                            judged_head_held;
 
   logic                                  duplicate;
-  logic                                  overrun;
+  logic                                  beyond;
+  logic                                  stale;
+  logic                                  current_skipped;
+  logic                                  effects;
   logic                                  wait_head;
   logic                                  wait_gap;
   logic                                  current_moved;
@@ -136,23 +143,30 @@ module rob_window
   end
 
   // every held arrival keeps its offset from the head, updated in the cycle the
-  // head moves, so that the judgement needs no subtraction; the zero and window
-  // checks of the offset are kept as flags for the same reason
+  // head moves by one, so that the judgement needs no subtraction; the zero and
+  // window checks of the offset are kept as flags for the same reason
   for (genvar b = 0; b < 2; b++) begin : g_held
     logic                    loading;
     logic [CONTEXT_BITS-1:0] tracked_context;
     logic                    moved;
+    logic                    jumped;
     logic [PSN_BITS-1:0]     offset_now;
     logic [PSN_BITS-1:0]     offset_less;
     logic                    zero_now;
     logic                    zero_less;
     logic                    inside_now;
     logic                    inside_less;
+    logic [PSN_BITS-1:0]     head_now;
+    logic [PSN_BITS-1:0]     fresh_offset;
+    logic [PSN_BITS-1:0]     fresh_offset_less;
 
     assign loading = forward && (b[0] != pointer);
     assign tracked_context = loading ? forward_context : held_context[b];
     assign moved = (head_write && tracked_context == current_context)
-                   || (engine_head_moved && tracked_context == engine_context);
+                   || (engine_head_moved && !engine_head_skip && tracked_context == engine_context);
+    assign jumped = !(loading ? forward_no_context : held_no_context[b])
+                    && ((rebase && tracked_context == current_context)
+                        || (engine_head_skip && tracked_context == engine_context));
     assign offset_now = loading ? forward_offset : held_offset[b];
     assign offset_less = loading ? forward_offset_less : held_offset[b] - 1'b1;
     assign zero_now = loading ? forward_zero : held_zero[b];
@@ -161,8 +175,34 @@ module rob_window
     assign inside_less = loading ? forward_inside_less
                                  : ((held_inside[b] && !held_zero[b]) || held_offset[b] == PSN_BITS'(WINDOW));
 
+    always_comb begin
+      head_now = '0;
+      for (int e = 0; e < CACHE_ENTRIES; e++) begin
+        if (held_entry[b][e]) begin
+          head_now = cache_head[e];
+        end
+      end
+    end
+
+    assign fresh_offset = held_psn[b] - head_now;
+    assign fresh_offset_less = held_psn[b] + ~head_now;
+
+    // a skip or a re-base moves the head by more than one, so the offset is taken
+    // afresh from the cached head in the next cycle and the arrival waits for it
     always_ff @(posedge clk) begin
-      if (moved) begin
+      if (!reset_n) begin
+        held_stale[b] <= 1'b0;
+      end else begin
+        held_stale[b] <= jumped;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (held_stale[b] && !loading) begin
+        held_offset[b] <= moved ? fresh_offset_less : fresh_offset;
+        held_zero[b] <= moved ? (fresh_offset_less == '0) : (fresh_offset == '0);
+        held_inside[b] <= moved ? (fresh_offset_less < PSN_BITS'(WINDOW)) : (fresh_offset < PSN_BITS'(WINDOW));
+      end else if (moved) begin
         held_offset[b] <= offset_less;
         held_zero[b] <= zero_less;
         held_inside[b] <= inside_less;
@@ -200,7 +240,7 @@ module rob_window
 
     always_comb begin
       judged_duplicate[b] = 1'b0;
-      judged_overrun[b] = 1'b0;
+      judged_rebase[b] = 1'b0;
       judged_wait_head[b] = 1'b0;
       judged_wait_gap[b] = 1'b0;
       judged_cut_through[b] = 1'b0;
@@ -222,7 +262,7 @@ module rob_window
       end else if (row != '0) begin
         judged_wait_gap[b] = 1'b1;
       end else begin
-        judged_overrun[b] = 1'b1;
+        judged_rebase[b] = 1'b1;
       end
     end
 
@@ -233,21 +273,34 @@ module rob_window
   assign at_head = held_zero[pointer];
   assign head_held = judged_head_held[pointer];
   assign duplicate = judged_duplicate[pointer];
-  assign overrun = judged_overrun[pointer];
+  assign beyond = judged_rebase[pointer];
   assign wait_head = judged_wait_head[pointer];
   assign wait_gap = judged_wait_gap[pointer];
   assign cut_through = judged_cut_through[pointer];
   assign store = judged_store[pointer];
 
-  assign give_back = current_no_context || duplicate || overrun;
-  assign hold = write_blocked || wait_head || wait_gap || (cut_through && !release_room) || (give_back && !return_room);
+  // an arrival never meets a skip of its own context: it waits a cycle and is judged
+  // again, because a store could land in a slot that the skip leaves
+  assign stale = held_stale[pointer];
+  assign current_skipped = engine_head_skip && !current_no_context && (engine_context == current_context);
+
+  assign give_back = current_no_context || duplicate;
+  assign hold = write_blocked || stale || current_skipped || wait_head || wait_gap
+                || (cut_through && !release_room) || (give_back && !return_room);
   assign consume = current_valid && !hold;
 
   // effects on the context, gated by the early terms of the hold only
-  assign set_slot = current_valid && store && !write_blocked;
+  assign effects = current_valid && !write_blocked && !stale && !current_skipped;
+  assign set_slot = effects && (store || beyond);
   assign set_index = slot;
-  assign head_write = current_valid && cut_through && release_room && !write_blocked;
+  assign head_write = effects && cut_through && release_room;
   assign head_entry = current_entry;
+
+  // beyond the window with nothing held, the context starts again from this psn as at
+  // allocation, so a lost burst opens a gap that the timer or a later arrival skips
+  assign rebase = effects && beyond;
+  assign rebase_head = psn - PSN_BITS'(WINDOW / 2);
+
   assign window_arrival = current_valid && !current_no_context;
   assign window_context = current_context;
   // a store right behind a held head makes the context ready as well, because the
@@ -264,7 +317,7 @@ module rob_window
     if (!reset_n) begin
       skip_request <= '0;
     end else begin
-      skip_request <= (current_valid && wait_gap && !current_moved) ? current_entry : '0;
+      skip_request <= (current_valid && wait_gap && !stale && !current_moved) ? current_entry : '0;
     end
   end
 
@@ -281,7 +334,7 @@ module rob_window
       end
       through_valid <= head_write;
       return_valid <= consume && give_back;
-      return_event <= {consume && current_no_context, consume && overrun, consume && duplicate};
+      return_event <= {consume && current_no_context, consume && duplicate};
     end
   end
 
