@@ -5,7 +5,7 @@ import pathlib
 import sys
 
 from . import rob
-from .rob import DUPLICATE, NO_CONTEXT, OVERRUN, PSN_HALF, PSN_MOD, RELEASE, Descriptor, key_for
+from .rob import DUPLICATE, NO_CONTEXT, PSN_HALF, PSN_MOD, RELEASE, Descriptor, key_for
 
 OP_END = 0x00
 OP_SEND = 0x01
@@ -17,7 +17,7 @@ OP_READ = 0x06
 OP_POLL = 0x07
 OP_LEFT = 0x08
 
-FATE_CODE = {RELEASE: 0, DUPLICATE: 1, OVERRUN: 2, NO_CONTEXT: 3}
+FATE_CODE = {RELEASE: 0, DUPLICATE: 1, NO_CONTEXT: 3}
 
 REGISTERS = {
     "ID": 0x000, "CONTROL": 0x004, "POWER_MASK": 0x008, "CLAMP": 0x00C,
@@ -301,18 +301,20 @@ def tables_case():
 def overrun_case():
     case = CaseWriter("overrun", tick_period=128)
 
-    # beyond the window with nothing held, then with a gap behind held slots
+    # beyond the window with nothing held the context is re-based, then a gap behind held
+    # slots is skipped by an arrival beyond the window
     key = key_for(3, 12, 0x600)
     case.send(key, 0)
-    case.send(key, 17, note="offset 16, nothing held")
-    case.send(key, 16, note="offset 15")
-    for psn in range(1, 16):
+    case.send(key, 17, note="offset 16, nothing held, re-based to head 9")
+    case.send(key, 1, note="behind the new head")
+    case.send(key, 16, note="offset 7")
+    for psn in range(9, 16):
         case.send(key, psn)
     case.send(key, 5, note="behind the head")
     case.send(key, 16, note="behind the head")
     case.send(key, 19, note="opens a gap")
-    case.send(key, 35, note="offset 18 with a gap, skipped at once")
-    case.send(key, 17, note="psn of the skipped gap")
+    case.send(key, 35, note="offset 17 with a gap, skipped at once")
+    case.send(key, 17, note="psn of a released slot")
     case.send(key, 18, note="psn of the skipped gap")
     for psn in range(20, 35):
         case.send(key, psn)
@@ -320,23 +322,25 @@ def overrun_case():
     # a run still in progress would leave the head one short, so let it finish first
     case.idle(16)
     case.send(key, 36 + PSN_HALF, note="offset 2^23")
-    case.send(key, 36 + PSN_HALF - 1, note="offset 2^23 - 1, nothing held")
-    case.send(key, 36)
+    case.send(key, 36 + PSN_HALF - 1, note="offset 2^23 - 1, nothing held, re-based")
+    case.send(key, 36, note="behind the new head")
+    for psn in range(27 + PSN_HALF, 35 + PSN_HALF):
+        case.send(key, psn)
     case.drain()
     case.check_counters()
 
-    # the same edges in every partition, each from another head slot
+    # the same in every partition, each from another head slot
     for partition in range(8):
         key = key_for(partition, 13, 0x610 + partition)
         head = 3 * partition + 1
         for psn in range(head):
             case.send(key, psn)
-        case.send(key, head + 16, note="offset 16, nothing held")
-        case.send(key, head + 2, note="opens a gap")
-        case.send(key, head + 15, note="offset 15")
-        case.send(key, head + 18, note="offset 18 with a gap, skipped at once")
-        case.send(key, head + 1, note="psn of the skipped gap")
-        for psn in range(head + 3, head + 18):
+        case.send(key, head + 16, note="offset 16, nothing held, re-based")
+        case.send(key, head + 1, note="behind the new head")
+        case.send(key, head + 10, note="offset 2 from the new head")
+        case.send(key, head + 24, note="offset 16 with a gap, skipped at once")
+        case.send(key, head + 9, note="psn of the skipped gap")
+        for psn in range(head + 11, head + 24):
             case.send(key, psn)
     case.drain()
 
@@ -389,12 +393,11 @@ def overrun_case():
     for psn in range(top - 4, top - 2):
         case.send(key, psn)
     case.idle(16)
-    case.send(key, 14, note="offset 16 across the wrap, nothing held")
-    for psn in list(range(top - 2, top)) + list(range(0, 6)):
+    case.send(key, 14, note="offset 16 across the wrap, nothing held, re-based to head 6")
+    case.send(key, top - 1, note="behind the new head")
+    for psn in (7, 6, 8, 9, 10, 11, 12, 13):
         case.send(key, psn)
-    case.send(key, 7)
-    case.send(key, 6)
-    case.send(key, top - 2, note="behind the head")
+    case.send(key, 3, note="behind the head")
     case.drain()
     case.check_counters()
     return case
@@ -482,11 +485,11 @@ def counters_case():
     key = key_for(7, 2, 0x800)
     case.send(key, 0)
     case.send(key, 0, note="duplicate")
-    case.send(key, 20, note="overrun")
+    case.send(key, 20, note="beyond the window, nothing held, re-based")
     first, second, third = partition_keys(7, 3, 0x810, sets=[9, 9, 9])
     for other in (first, second, third):
         case.send(other, 0)
-    case.send(key, 3, note="opens a gap")
+    case.send(key, 3, note="behind the new head")
     case.read("STATUS", 0, mask=0x80, note="partition 7 not idle")
     case.settle()
     case.drain()

@@ -18,7 +18,6 @@ HANDLE_BITS = 20
 
 RELEASE = "release"
 DUPLICATE = "duplicate"
-OVERRUN = "overrun"
 NO_CONTEXT = "no_context"
 
 COUNTERS = ("accepted", "released", "returned", "duplicates", "overruns", "no_context", "gap_skips")
@@ -180,7 +179,8 @@ class Partition:
                 was_open = False
                 continue
             else:
-                outcome = OVERRUN
+                self.rebase(context, desc)
+                outcome = None
             break
 
         if outcome is not None:
@@ -200,6 +200,12 @@ class Partition:
         if moved:
             context.gap_age = 0
         return moved
+
+    def rebase(self, context, desc):
+        """Beyond the window with nothing held: the context starts again as at allocation."""
+        context.head = psn_add(desc.psn, -(self.window // 2))
+        context.held[desc.psn] = desc
+        self.engine.count(self.index, "overruns")
 
     def skip_gap(self, context):
         first = min(context.held, key=context.offset)
@@ -276,7 +282,7 @@ class Engine:
     def give_back(self, partition, desc, kind):
         self.fate[desc.handle] = (kind, None)
         self.counters["returned"] += 1
-        counter = {DUPLICATE: "duplicates", OVERRUN: "overruns", NO_CONTEXT: "no_context"}[kind]
+        counter = {DUPLICATE: "duplicates", NO_CONTEXT: "no_context"}[kind]
         self.count(partition, counter)
         self.log.append((kind, desc))
 

@@ -6,8 +6,8 @@ import random
 import sys
 
 from . import cases, rob
-from .rob import (DUPLICATE, NO_CONTEXT, OVERRUN, PSN_HALF, PSN_MOD, RELEASE, WINDOW, Descriptor,
-                  Engine, key_for)
+from .rob import (DUPLICATE, NO_CONTEXT, PSN_HALF, PSN_MOD, RELEASE, WINDOW, Descriptor, Engine,
+                  key_for)
 
 
 class Checker:
@@ -76,8 +76,6 @@ def check_window(check):
     # window edges with nothing held
     key = key_for(1, 3, 1)
     stream.send(key, 0)
-    beyond = stream.send(key, 1 + WINDOW)
-    check.expect(stream.fate(beyond) == OVERRUN, "offset WINDOW with nothing held is kept")
     inside = stream.send(key, WINDOW)
     check.expect(stream.fate(inside) is None, "offset WINDOW - 1 not held")
     behind = stream.send(key, 0)
@@ -88,11 +86,34 @@ def check_window(check):
         stream.send(key, psn)
     check.expect(stream.released(key) == list(range(WINDOW + 1)), "run after the head slot filled")
     half = stream.send(key, WINDOW + 1 + PSN_HALF)
-    short = stream.send(key, WINDOW + PSN_HALF)
     check.expect(stream.fate(half) == DUPLICATE, "offset 2^23 is not behind the head")
-    check.expect(stream.fate(short) == OVERRUN, "offset 2^23 - 1 is not an overrun")
+
+    # beyond the window with nothing held, the context is re-based as at allocation
+    stream = Stream()
+    key = key_for(1, 3, 1)
+    head = WINDOW + 1
+    for psn in range(head):
+        stream.send(key, psn)
+    beyond = stream.send(key, head + WINDOW)
+    context = next(c for c in stream.engine.partitions[1].contexts if c.key == key)
+    check.expect(stream.fate(beyond) is None, "arrival beyond an empty window not held")
+    check.expect(context.head == head + WINDOW // 2, "re-based head is not psn - WINDOW/2")
+    check.expect(stream.engine.counters["overruns"] == 1, "re-base not counted as an overrun")
+    lost = stream.send(key, head + 1)
+    check.expect(stream.fate(lost) == DUPLICATE, "psn passed over by a re-base not behind the head")
+    stream.engine.tick()
+    stream.engine.tick()
+    check.expect(stream.released(key)[-1] == WINDOW, "gap of a re-base expired early")
+    stream.engine.tick()
+    check.expect(stream.released(key)[-1] == head + WINDOW, "gap of a re-base never expired")
+    later = [stream.send(key, psn) for psn in range(head + WINDOW + 1, head + 2 * WINDOW)]
+    check.expect(all(stream.fate(h) == RELEASE for h in later), "stream after a burst loss not released")
+    short = stream.send(key, head + 2 * WINDOW + PSN_HALF - 1)
+    check.expect(stream.fate(short) is None, "offset 2^23 - 1 is not ahead of the head")
+    check.expect(stream.engine.counters["overruns"] == 2, "second re-base not counted")
 
     # beyond the window with the head slot missing, the gap is skipped at once
+    stream = Stream()
     key = key_for(1, 4, 1)
     stream.send(key, 0)
     stream.send(key, 3)
