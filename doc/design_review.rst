@@ -163,8 +163,9 @@ more faults.
        while its context's head slot is held, stalling the partition and,
        through the credits, the ingress. It is judged again against the
        moved head. With the head slot missing and another slot held, the
-       gap is skipped at once and the arrival waits the same way. Only an
-       arrival beyond the window of an empty context is an overrun.
+       gap is skipped at once and the arrival waits the same way. An
+       arrival beyond the window of an empty context re-bases the context
+       as at allocation.
      - ``+test=backpressure``, ``+test=overrun``, protocol model, pipeline
        model
    * - R2-2

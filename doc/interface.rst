@@ -5,8 +5,8 @@ Pollux-ROB takes sprayed datagram descriptors, one per cycle, and hands them
 on in PSN order for each connection. A connection is identified by its tenant
 and source. Each connection lives in one of eight partitions, where it holds a
 reorder context with a head PSN and a window of ``WINDOW`` slots (16). Runs of
-descriptors that are in order leave on the egress port. Duplicates, overruns
-and descriptors that find no context give their buffer handle back on the
+descriptors that are in order leave on the egress port. Duplicates and
+descriptors that find no context give their buffer handle back on the
 handle-return port. This document gives everything that is seen at the ports
 and registers, and the outcome wherever two requests meet on one address or
 resource. The plan (Pollux-ROB plan) gives the structure behind it.
@@ -53,7 +53,7 @@ Port                 Dir   Width  Clock   Use
 ``out_valid``        out   1      clk     descriptor released in order
 ``out_ready``        in    1      clk     egress can take it
 ``out_data``         out   128    clk     released descriptor
-``cr_valid``         out   1      clk     handle returned
+``cr_valid``         out   1      clk     handle returned (duplicate or no context)
 ``cr_ready``         in    1      clk     handle return can take it
 ``cr_handle``        out   20     clk     returned handle
 ``pclk``             in    1              APB clock, 100 MHz, asynchronous
@@ -71,6 +71,10 @@ Port                 Dir   Width  Clock   Use
 ``scan_in``          in    19     clk     scan chain inputs
 ``scan_out``         out   19     clk     scan chain outputs
 ==================== ===== ====== ======= ===================================
+
+The handle-return port carries only the handles of duplicates and of arrivals
+that find no context. An arrival beyond the window is never returned (see
+Window).
 
 Scan chain ``k`` for ``k`` from 0 to 15 is chain ``k mod 2`` of partition
 ``k / 2``. Chains 16 and 17 hold the top's ``clk`` registers and chain 18 its
@@ -133,7 +137,10 @@ offset < WINDOW otherwise           stored in its slot
 offset >= WINDOW, head slot held    waits, then is judged again
 offset >= WINDOW, head slot missing the gap is skipped at once, and the
 and another slot held               arrival waits and is judged again
-offset >= WINDOW, nothing held      overrun, handle returned
+offset >= WINDOW, nothing held      re-based as at allocation: the head
+                                    moves to psn - WINDOW/2 and the arrival
+                                    is stored in its slot, no handle is
+                                    returned
 =================================== ========================================
 
 A waiting arrival stalls its partition until its context's run has moved the
@@ -144,14 +151,22 @@ when a descriptor with ``psn = head + s`` has been stored and not released.
 
 An arrival beyond the window while the head slot is missing shows that the
 source has moved on past the missing PSNs, so their gap is skipped as on
-expiry rather than waiting for the timer. Without this rule a context
-allocated far from PSN 0 would start with a gap of WINDOW/2 PSNs that were
-already released before, and an in-order burst longer than WINDOW/2 would be
-returned as overruns until that gap expired.
+expiry rather than waiting for the timer. The skip moves the head to the
+first held slot in one step. A context allocated far from PSN 0 starts with
+a gap of WINDOW/2 PSNs that were already released before, and this rule lets
+an in-order burst longer than WINDOW/2 pass without waiting for that gap to
+expire.
+
+An arrival beyond the window that finds nothing held shows that WINDOW or
+more consecutive PSNs were lost. The context then starts again from that
+arrival as it would at allocation, and the PSNs between the old and the new
+head are passed over. The gap of WINDOW/2 PSNs in front of the arrival is
+skipped by a later arrival beyond the window or when it expires. A passed-over
+PSN that arrives later is behind the head and is returned as a duplicate.
 
 A cut-through needs a release credit and a cycle in which the partition
 releases nothing else. Otherwise the arrival is stored and leaves through the
-release engine, in order. A handle return (duplicate, overrun or no-context)
+release engine, in order. A handle return (duplicate or no-context)
 waits in the window stage until it has a handle-return credit.
 
 Release
@@ -170,8 +185,8 @@ Gaps and idle contexts
 An age tick occurs every ``TICK_PERIOD`` cycles, common to all contexts of a
 partition. A context has a gap when its head slot is missing and another slot
 is held. Its gap age is cleared when the gap opens and whenever the head
-moves, and counts ticks up to 3. At 3 the gap has expired: the head skips to
-the first held slot, the run from there is released, and the GAP_SKIPS counter
+moves, and counts ticks up to 3. At 3 the gap has expired: the head moves in
+one step to the first held slot, the run from there is released, and GAP_SKIPS
 counts one. A gap therefore expires between 2 and 3 tick periods after it
 opened, plus at most 64 cycles of waiting for its state read (see the timer
 sweep in Where requests meet) and the pipeline's own few cycles, at most 80
@@ -233,9 +248,10 @@ Offset Name         Access Reset      Fields
 0x024  RELEASED     RO     0          descriptors sent on ``out_*``
 0x028  RETURNED     RO     0          handles sent on ``cr_*``
 0x02C  DUPLICATES   RO     0          duplicates returned
-0x030  OVERRUNS     RO     0          overruns returned
+0x030  OVERRUNS     RO     0          arrivals beyond the window of a context with
+                                      nothing held, each re-basing its context
 0x034  NO_CONTEXT   RO     0          arrivals that found no context or way
-0x038  GAP_SKIPS    RO     0          gaps skipped, on expiry or by an arrival
+0x038  GAP_SKIPS    RO     0          gaps skipped, on expiry, by an arrival or by a flush
 ====== ============ ====== ========== =================================================
 
 STATUS fields:
@@ -265,6 +281,10 @@ arrival and release on one bank            arrival first; a release that lost tw
 arrival while its context is releasing     judged against the head as moved by the release
                                            slot of the previous cycle; a duplicate of a
                                            released PSN is returned
+arrival while its context's gap is skipped the skip (on expiry, by another arrival or by
+                                           a flush) goes first; the arrival waits one cycle
+                                           and is judged against the new head, so a PSN of
+                                           the skipped gap is returned as a duplicate
 two descriptors of a new connection        the second finds the first's table install, even
 back to back                               when the install is written to the table between
                                            the second's table read and its decision; both use

@@ -7,8 +7,8 @@ per cycle at 1.2 GHz and hands them on in PSN order for each connection. The
 top hashes the connection key to one of eight partitions. Each partition
 holds 64 reorder contexts with a window of ``WINDOW`` slots (16), and
 in-order runs leave through a row merge per partition row and a final merge
-at the egress. Duplicates, overruns and descriptors that find no context
-return their buffer handle. What is seen at the ports and registers, and the
+at the egress. Duplicates and descriptors that find no context return their
+buffer handle. What is seen at the ports and registers, and the
 outcome wherever requests meet, is given in the Pollux-ROB interface
 specification.
 
@@ -93,10 +93,13 @@ Partition pipeline
        from the context RF on a miss
    * - window
      - offset against the head as it stands after the previous cycle,
-       bitmap update, bank write, cut-through, handle return
+       bitmap update, bank write, cut-through, handle return, and a
+       re-based head (``psn - WINDOW/2``) for an arrival beyond the window
+       of a context with nothing held
    * - release
      - runs of held slots from the head, one slot per cycle, head advanced
-       in the cache with each slot, gap skip, flush
+       in the cache with each slot, gap skip to the first held slot in one
+       step, flush
 
 Per-context flags, ages and bitmaps are flops so that they can be read and
 written in the cycle that decides them. The connection key of each context

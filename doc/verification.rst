@@ -19,11 +19,13 @@ counters. It takes one arrival at a time and runs every release to completion
 before the next, so a held head slot never makes an arrival wait. The outcome
 is the one the specification gives once the waiting arrival is judged again.
 An arrival beyond the window that finds held slots behind a missing head slot
-skips the gap at once, counts a gap skip and is judged again.
+skips the gap at once, counts a gap skip and is judged again. One that finds
+nothing held re-bases its context to ``psn - WINDOW/2``, is held in its slot
+and counts an overrun.
 Age ticks are explicit calls. ``settle`` ticks until every context is free and
 returns the number of ticks it took.
 
-For every handle the model records its fate (released, duplicate, overrun or
+For every handle the model records its fate (released, duplicate or
 no-context) and, for a release, its rank among the releases of its
 connection. The model does not describe cycle timing, bank conflicts, credits,
 the merges or the pipeline position of a run. It therefore cannot say how a
@@ -57,7 +59,7 @@ PSN 0 shows on ``out_valid`` at the specified latency of 17.
 Code   Operation Argument and data
 ====== ========= ===================================================================
 0x01   send      data is the descriptor; argument [3:0] is the fate (0 release,
-                 1 duplicate, 2 overrun, 3 no-context), [31:16] the rank or 0xFFFF
+                 1 duplicate, 3 no-context), [31:16] the rank or 0xFFFF
 0x02   idle      argument cycles with ``in_valid`` low
 0x03   drain     wait until every accepted descriptor has left, argument is the time-out
 0x04   ready     [0] ``out_ready``, [1] ``cr_ready``, [2] and [3] toggle them at random,
@@ -201,7 +203,7 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
        send PSN 0 after 1 to 15, so that they are stored and wait beyond the
        window, then one connection in every partition for 200 cycles), which
-       must never overrun. Eight runs of four slots started behind other
+       must all be released. Eight runs of four slots started behind other
        releases while egress is stopped or toggles, with a repeat of the second
        slot sent 0 to 7 cycles after the first, which must be returned while
        PSN base + 17 is released. Three contexts of partition 4 whose runs of
@@ -247,17 +249,18 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        key.
      - DR-3, cases 2, 5
    * - ``+test=overrun``
-     - Offsets 15 and 16 with nothing held, an arrival beyond the window behind
-       a gap (the gap is skipped at once and the arrival stored, and the
-       skipped PSNs come back as duplicates), the same in every partition from
+     - Offset 16 with nothing held (the context is re-based and a PSN it
+       passed over comes back as a duplicate), an arrival beyond the window
+       behind a gap (the gap is skipped at once and the arrival stored, and the
+       skipped PSNs come back as duplicates), both in every partition from
        a different head slot, the early skip from head slot 8 in four trials per
        partition (head 24 with PSN 32 held, then PSN 40, in two trials behind a
        duplicate), where PSN 32 must leave within one tick period and not on
        expiry, back-to-back arrivals out of order to one context
        of every partition, offsets 2^23 - 1 and 2^23, duplicates behind the
-       head, a window across 2^24 with an early skip and an overrun across it,
+       head, a window across 2^24 with an early skip and a re-base across it,
        and in-order cut-through over the wrap.
-     - overrun, early skip, PSN wrap
+     - re-base, early skip, PSN wrap
    * - ``+test=apb``
      - The reset value of every register, every read-write field with its width
        and side effect (INGRESS_HOLD on ``in_ready``, mask, clamp on STATUS,

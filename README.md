@@ -6,8 +6,8 @@ cycle, are hashed by connection to one of eight hardened `rob_partition`
 copies, and leave in PSN order for each connection through a row merge per
 partition row and a final merge. Each partition holds 64 reorder contexts
 with a window of `WINDOW` slots (16) in four SRAM banks, a two-way connection
-table in two SRAMs and the context state in a register file. Duplicates,
-overruns and descriptors that find no context return their buffer handle.
+table in two SRAMs and the context state in a register file. Duplicates and
+descriptors that find no context return their buffer handle.
 Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 ![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
