@@ -114,7 +114,7 @@ reset                 ``in_ready``, ``out_valid`` and ``cr_valid`` are 0 from 5 
 hold                  no transfer on ``in_*`` from 4 cycles after INGRESS_HOLD is written
                       until it is cleared
 counters              ACCEPTED, RELEASED and RETURNED equal the bench's own counts since
-                      the last core reset; the return kinds add up to RETURNED
+                      the last core reset; DUPLICATES and NO_CONTEXT add up to RETURNED
 ===================== ===================================================================
 
 The overrun run also books descriptors by cycle for many connections at
@@ -149,8 +149,8 @@ to 9.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs``. The twelve take about 17 s
-of CPU together on the RTL, 5 s of it in ``tables``.
+Each run is one entry of the bench's ``plusargs``. The twelve take about 23 s
+together on the RTL, 6 s of it in ``tables`` and 3.5 s in ``overrun``.
 
 .. list-table::
    :header-rows: 1

@@ -575,16 +575,15 @@ module pollux_rob_tb;
       apb_expect(REG_GAP_SKIPS, gap_skips);
   endtask
 
+  // an overrun re-bases its context and keeps its descriptor, so it is no return kind
   task automatic expect_returns_add_up();
     logic [31:0] duplicates;
-    logic [31:0] overruns;
     logic [31:0] no_context;
     apb_read(REG_DUPLICATES, duplicates);
-    apb_read(REG_OVERRUNS, overruns);
     apb_read(REG_NO_CONTEXT, no_context);
-    if (duplicates + overruns + no_context != returned_total)
-      fail($sformatf("duplicates %0d + overruns %0d + no-context %0d differ from %0d returns",
-                     duplicates, overruns, no_context, returned_total));
+    if (duplicates + no_context != returned_total)
+      fail($sformatf("duplicates %0d + no-context %0d differ from %0d returns", duplicates,
+                     no_context, returned_total));
   endtask
 
   // background in-order traffic over a range of connections
@@ -2249,6 +2248,7 @@ module pollux_rob_tb;
     if (wrong > 0)
       fail($sformatf("burst loss: %0d of %0d checks wrong, L =%s", wrong, 2 * PARTITIONS + 2,
                      listed));
+    expect_returns_add_up();
   endtask
 
   // main sequence
