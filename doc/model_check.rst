@@ -69,7 +69,7 @@ lookup 2     decision: read data overlaid by the write buffer, hit needs the
 context      cache hit, or a line is filled from the RF (a new context takes
              its initial head), the replaced line is written back to the RF
 window       judges against the cached head, stores, cuts through, waits,
-             skips a gap or returns the handle
+             skips a gap, re-bases an empty context or returns the handle
 release      one slot per cycle from the running context, one release output
              register standing for the release credit
 ============ ===================================================================
@@ -119,11 +119,11 @@ one cache line only the running context is cached, so the bank rule is reached
 only in the run with two lines. With two lines and two contexts no line is
 ever replaced, which is why both runs are made.
 
-Connection 0 sends four PSNs so that an overrun can be reached under the
-window rule of the specification. An overrun needs an arrival WINDOW or more
+Connection 0 sends four PSNs so that a re-base can be reached under the
+window rule of the specification. A re-base needs an arrival WINDOW or more
 past a head with nothing held. With WINDOW 2 this takes PSN 0 released, PSN 1
-lost and PSN 3 arriving ahead of PSN 2. With three PSNs no overrun is
-reachable, and the overrun cover fails the run.
+lost and PSN 3 arriving ahead of PSN 2. With three PSNs no re-base is
+reachable, and the re-base cover fails the run.
 
 Properties
 ----------
@@ -136,10 +136,13 @@ ownership         at most one allocated context per connection, over both
                   same connection (DR-3). No second context is allocated for a
                   live connection (split lookup).
 data              every handle leaves exactly once, on egress or handle return.
-                  A release carries the PSN and key it was sent with. An overrun
-                  is never returned from a full window, nor for an in-order
-                  descriptor, one whose earlier PSNs have all been stored,
-                  released or skipped. In the protocol model a soft reset never
+                  A release carries the PSN and key it was sent with. No
+                  arrival beyond the window is returned. The fault variants
+                  that return one fail when it comes from a full window, when
+                  it is in order (its earlier PSNs have all been stored,
+                  released or skipped) or when its context holds nothing,
+                  which is the case after a loss of WINDOW or more PSNs. In
+                  the protocol model a soft reset never
                   finds a held descriptor, and a duplicate return is a copy of a
                   PSN already stored, released or skipped.
 order             per connection, each egress PSN follows the previous one
@@ -173,14 +176,14 @@ Runs on 4 threads, with the compile and generation steps excluded.
 ======================== =========== =============== ========
 Run                      States      Rules fired     Time (s)
 ======================== =========== =============== ========
-rob_protocol             12,826,800  65,672,988      190
-rob_pipeline (1 line)    3,463,817   25,332,758      171
-rob_pipeline (2 lines)   1,823,145   13,710,836      102
+rob_protocol             12,927,169  66,110,930      193
+rob_pipeline (1 line)    3,449,512   25,166,576      165
+rob_pipeline (2 lines)   1,813,974   13,585,472      99
 ======================== =========== =============== ========
 
 Each fix was disabled in turn. ``protocol_wrap`` and ``pipeline_drained``
 keep the specified rule and show where it fails. The two ``early_skip``
-variants bring back the earlier window rule. Every variant fails with the
+variants and the two ``rebase`` variants bring back earlier window rules. Every variant fails with the
 error below, and each counterexample is a directed test in ``tests/cases/``.
 
 ===================== ============================ ============================================ ===================================
@@ -188,6 +191,8 @@ Variant               Constant                     Error                        
 ===================== ============================ ============================================ ===================================
 protocol_overrun      WAIT_FOR_HEAD_SLOT           overrun returned from a full window          murphi_overrun_backpressure.txt
 protocol_early_skip   EARLY_SKIP                   in-order descriptor returned as an overrun   murphi_resume_fake_gap.txt
+protocol_rebase       REBASE_BEYOND_WINDOW         arrival after a burst loss returned as an    murphi_burst_loss.txt
+                                                   overrun
 protocol_initial_head INITIAL_HEAD_RULE            new descriptor returned as a duplicate       murphi_initial_head.txt
 protocol_clamp        CLAMP_OPEN_IN_RESET          deadlock                                     murphi_power_up_clamp.txt
 protocol_mask         MASK_WAITS_FOR_EMPTY_PATH    egress PSNs out of order                     murphi_mask_final_merge.txt
@@ -201,12 +206,14 @@ pipeline_freed        HIT_NEEDS_ALLOCATED          lookup hit a context of anoth
 pipeline_ages         AGES_IN_FLOPS                descriptors do not drain                     murphi_gap_without_arrivals.txt
 pipeline_overrun      WAIT_FOR_HEAD_SLOT           overrun returned from a full window          murphi_overrun_backpressure.txt
 pipeline_early_skip   EARLY_SKIP                   in-order descriptor returned as an overrun   murphi_resume_fake_gap.txt
+pipeline_rebase       REBASE_BEYOND_WINDOW         arrival after a burst loss returned as an    murphi_burst_loss.txt
+                                                   overrun
 ===================== ============================ ============================================ ===================================
 
 Findings
 --------
 
-Four results bear on the specification itself rather than on one fix.
+Five results bear on the specification itself rather than on one fix.
 
 The specified fix for the split lookup deadlocks. If a drained write keeps its
 buffer entry until the older lookups have decided, a lookup that needs an entry
@@ -240,6 +247,17 @@ allocates it again with head 0 and is stored behind a gap at PSN 0, and PSN 2
 is returned as an overrun. The pipeline model reaches the same sequence with
 the idle free taking place while PSN 1 is in the lookup.
 
+An arrival beyond the window of a context with nothing held was once returned
+as an overrun, and the head stayed on the first missing PSN. After a loss of
+WINDOW or more consecutive PSNs no gap opened and no timer ran, and every
+arrival cleared the idle age, so the connection had every later descriptor
+returned for as long as it kept sending (``murphi_burst_loss.txt``). Such an
+arrival now re-bases the context as at allocation, which opens a gap of
+WINDOW/2 PSNs that the existing skip on arrival or on expiry moves past, and
+both models pass with it. With ``REBASE_BEYOND_WINDOW`` false both find the
+return again. In the protocol model PSN 0 cuts through, PSN 1 is lost and
+PSN 3 overtakes PSN 2 and is returned.
+
 Rules for the specification
 ---------------------------
 
@@ -259,7 +277,7 @@ should state them.
 #. An arrival at offset 0 with nothing held cuts through only if the partition
    has a release credit and its release engine does not release in that cycle.
    Otherwise it is stored and released by its run.
-#. An arrival whose outcome is a handle return (duplicate, overrun, no context)
+#. An arrival whose outcome is a handle return (duplicate, no context)
    waits in the window stage while the partition has no handle-return credit.
 #. A no-context outcome is carried with the descriptor to the window stage and
    returned from there, so that handles leave the partition from one place.
@@ -278,8 +296,10 @@ should state them.
    whose PSN the old partition had not yet released or skipped.
 #. An arrival at offset WINDOW or more whose head slot is missing, while
    another slot of its context is held, skips the gap at once as on expiry and
-   waits to be judged again against the new head. Only an arrival that finds
-   nothing held is returned as an overrun.
+   waits to be judged again against the new head.
+#. An arrival at offset WINDOW or more that finds nothing held re-bases its
+   context as at allocation (head ``psn - WINDOW/2``, arrival stored). The PSNs
+   that the head passes over count as skipped.
 
 Not checked
 -----------
@@ -295,8 +315,11 @@ Not checked
   pipeline model starts after the sweep.
 * The sources never reorder a PSN by more than WINDOW/2. A PSN that arrives
   later still can find its gap already skipped by an arrival WINDOW past the
-  head, and is then returned as a duplicate. Under the earlier rule the later
-  arrival was returned as an overrun instead.
+  head, or passed over by a re-base, and is then returned as a duplicate.
+* The pipeline model serves a due gap after the window stage of the same
+  cycle, so an arrival of that context is judged before the skip. The design
+  skips first and judges the arrival a cycle later against the new head. The
+  model does not check the design's order.
 * Credit loops deeper than one entry, the other six partitions and the
   round-robin pointers are left out. The merges pick any non-empty input.
 * Core reset, APB timing, the clock crossing, scan and the event counters are

@@ -274,10 +274,10 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        ``rst_n`` rises, and the read must then complete.
      - registers
    * - ``+test=murphi``
-     - The thirteen Murphi counterexamples: initial head, PSN after the wrap,
+     - The fourteen Murphi counterexamples: initial head, PSN after the wrap,
        stale head for cut-through and for a duplicate (delays 1 to 8, egress
-       stops of 0 to 3 cycles), split lookup, overrun under backpressure, flush
-       with duplicates queued, resumed connection far from 0, freed context,
+       stops of 0 to 3 cycles), split lookup, overrun under backpressure, burst
+       loss behind an empty window, flush with duplicates queued, resumed connection far from 0, freed context,
        gap with no later arrival, mask change with a descriptor in the final
        merge, clamp opened in reset, and idle contexts freed during a burst
        with a new connection inserted.

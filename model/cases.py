@@ -558,6 +558,15 @@ def murphi_case():
         case.send(key, psn)
     case.drain()
 
+    # murphi_burst_loss, WINDOW PSNs lost behind an empty window
+    key = key_for(1, 6, 0xA09)
+    case.send(key, 0)
+    sent = [case.send(key, psn) for psn in range(rob.WINDOW + 1, rob.WINDOW + 25)]
+    case.drain()
+    for desc in sent:
+        case.left(desc, 60, note=f"handle {desc.handle} left within 60 cycles, not on expiry")
+    case.check_counters()
+
     # murphi_flush_duplicate, flush set while duplicates wait behind a full return path
     key = connection(0x14D)
     case.ready(True, False, hold=500, note="handle return stopped")

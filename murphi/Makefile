@@ -12,9 +12,9 @@ DEADLOCK_rob_pipeline := off
 MODELS := rob_protocol rob_pipeline rob_pipeline_cache2
 
 # fault variants: model, constant changed, error expected
-FAULTS := protocol_overrun protocol_early_skip protocol_initial_head protocol_clamp protocol_mask protocol_flush \
-	protocol_wrap pipeline_lookup pipeline_drained pipeline_head pipeline_freed pipeline_ages pipeline_overrun \
-	pipeline_early_skip
+FAULTS := protocol_overrun protocol_early_skip protocol_rebase protocol_initial_head protocol_clamp protocol_mask \
+	protocol_flush protocol_wrap pipeline_lookup pipeline_drained pipeline_head pipeline_freed pipeline_ages \
+	pipeline_overrun pipeline_early_skip pipeline_rebase
 
 protocol_overrun.model := rob_protocol
 protocol_overrun.change := s/WAIT_FOR_HEAD_SLOT: true/WAIT_FOR_HEAD_SLOT: false/
@@ -24,6 +24,11 @@ protocol_overrun.error := an overrun was returned from a full window
 protocol_early_skip.model := rob_protocol
 protocol_early_skip.change := s/EARLY_SKIP: true/EARLY_SKIP: false/
 protocol_early_skip.error := an in-order descriptor was returned as an overrun
+
+# the earlier rule for an arrival beyond an empty window, which returns it and leaves the head
+protocol_rebase.model := rob_protocol
+protocol_rebase.change := s/REBASE_BEYOND_WINDOW: true/REBASE_BEYOND_WINDOW: false/
+protocol_rebase.error := an arrival after a burst loss was returned as an overrun
 
 protocol_initial_head.model := rob_protocol
 protocol_initial_head.change := s/INITIAL_HEAD_RULE: true/INITIAL_HEAD_RULE: false/
@@ -74,6 +79,10 @@ pipeline_overrun.error := an overrun was returned from a full window
 pipeline_early_skip.model := rob_pipeline
 pipeline_early_skip.change := s/EARLY_SKIP: true/EARLY_SKIP: false/
 pipeline_early_skip.error := an in-order descriptor was returned as an overrun
+
+pipeline_rebase.model := rob_pipeline
+pipeline_rebase.change := s/REBASE_BEYOND_WINDOW: true/REBASE_BEYOND_WINDOW: false/
+pipeline_rebase.error := an arrival after a burst loss was returned as an overrun
 
 .PHONY: model faults clean $(MODELS) $(FAULTS)
 

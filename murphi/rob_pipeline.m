@@ -26,6 +26,7 @@ const
   AGES_IN_FLOPS: true;
   WAIT_FOR_HEAD_SLOT: true;
   EARLY_SKIP: true;
+  REBASE_BEYOND_WINDOW: true;
 
   -- starving a due read needs more active contexts than cache lines plus the due one, so at
   -- these sizes the forced read never acts
@@ -47,9 +48,9 @@ type
   stream_t: 0..PSN_RANGE;
   age_t: 0..AGE_LIMIT;
   arrival_t: enum { NO_ARRIVAL, IN_ORDER, AHEAD, REPEAT, LOSE };
-  outcome_t: enum { WAIT, SKIP, CUT_THROUGH, STORE, DUPLICATE, OVERRUN, NO_CONTEXT };
+  outcome_t: enum { WAIT, SKIP, CUT_THROUGH, STORE, REBASE, DUPLICATE, OVERRUN, NO_CONTEXT };
   context_flags: array[context_t] of boolean;
-  event_t: enum { RUN_PAUSED, HEAD_SLOT_WAIT, OVERRUN_RETURNED, DUPLICATE_RETURNED, CUT_THROUGH_RELEASED, BANK_YIELDED,
+  event_t: enum { RUN_PAUSED, HEAD_SLOT_WAIT, CONTEXT_REBASED, DUPLICATE_RETURNED, CUT_THROUGH_RELEASED, BANK_YIELDED,
     HEAD_STORED_BEHIND, CACHE_LINE_WAIT, LINE_WRITTEN_BACK, HIT_IN_WRITE_BUFFER, WRITE_BUFFER_FULL, DRAIN_UNDER_LOOKUP,
     DUE_READ, IDLE_FREED, FREEING_DEFERRED, GAP_SKIPPED, ARRIVAL_SKIPPED_GAP, RELEASED_GAP_SKIPPED };
 
@@ -596,8 +597,14 @@ begin
         else
           outcome := OVERRUN;
         endif;
-      elsif EARLY_SKIP & !empty_window(x) then
-        outcome := SKIP;
+      elsif !empty_window(x) then
+        if EARLY_SKIP then
+          outcome := SKIP;
+        else
+          outcome := OVERRUN;
+        endif;
+      elsif REBASE_BEYOND_WINDOW then
+        outcome := REBASE;
       else
         outcome := OVERRUN;
       endif;
@@ -619,9 +626,9 @@ begin
         window_moves := false;
       else
         if outcome = OVERRUN then
-          seen[OVERRUN_RETURNED] := true;
           assert exists s: slot_t do isundefined(context[x].slot[s]) endexists "an overrun was returned from a full window";
           assert first_unsettled(context[x].owner) < psn "an in-order descriptor was returned as an overrun";
+          assert !empty_window(x) "an arrival after a burst loss was returned as an overrun";
         elsif outcome = DUPLICATE then
           seen[DUPLICATE_RETURNED] := true;
         endif;
@@ -631,7 +638,7 @@ begin
       seen[CUT_THROUGH_RELEASED] := true;
       settled[context[x].owner][psn] := true;
       release(x, window_stage.handle);
-    case STORE:
+    case STORE, REBASE:
       -- the arrival takes the bank unless the release has already lost RELEASE_LOSSES times in a row
       if engine_wants & psn % BANKS = cached_head(run) % BANKS then
         if release_losses = RELEASE_LOSSES then
@@ -643,7 +650,16 @@ begin
         endif;
       endif;
       if window_moves then
-        if offset = 0 then
+        -- a re-base moves the head as at allocation, and the PSNs it passes over are settled
+        -- like those of a skipped gap
+        if outcome = REBASE then
+          seen[CONTEXT_REBASED] := true;
+          i := line_of(x);
+          while line[i].head != distance(psn, WINDOW / 2) do
+            settled[context[x].owner][line[i].head] := true;
+            line[i].head := (line[i].head + 1) % PSN_RANGE;
+          end;
+        elsif offset = 0 then
           seen[HEAD_STORED_BEHIND] := true;
         endif;
         context[x].slot[psn % WINDOW] := window_stage.handle;
@@ -921,7 +937,7 @@ begin
   -- holds only the running context, so two stores in a row never meet a release.
   cover "run paused without a release credit" seen[RUN_PAUSED];
   cover "arrival waits for its head slot" seen[HEAD_SLOT_WAIT];
-  cover "overrun returned" seen[OVERRUN_RETURNED];
+  cover "context re-based" seen[CONTEXT_REBASED];
   cover "duplicate returned" seen[DUPLICATE_RETURNED];
   cover "cut-through" seen[CUT_THROUGH_RELEASED];
   cover "release that lost before takes the bank" seen[BANK_YIELDED] | CACHE_ENTRIES = 1;

@@ -12,6 +12,7 @@ const
   -- fixes, each false brings back the fault it removes
   WAIT_FOR_HEAD_SLOT: true;
   EARLY_SKIP: true;
+  REBASE_BEYOND_WINDOW: true;
   INITIAL_HEAD_RULE: true;
   CLAMP_OPEN_IN_RESET: true;
   MASK_WAITS_FOR_EMPTY_PATH: true;
@@ -27,7 +28,7 @@ type
   context_t: 0..CONTEXTS-1;
   context_search_t: 0..CONTEXTS;
   slot_t: 0..WINDOW-1;
-  outcome_t: enum { WAIT, SKIP, CUT_THROUGH, STORE, DUPLICATE, OVERRUN, NO_CONTEXT };
+  outcome_t: enum { WAIT, SKIP, CUT_THROUGH, STORE, REBASE, DUPLICATE, OVERRUN, NO_CONTEXT };
   firmware_t: enum {
     RUNNING, DRAIN_5, SET_FLUSH_5, WAIT_IDLE_5, SET_MASK, WAIT_MASK_SET, RELEASE_HOLD_DOWN, SWITCH_OFF_5,
     POWERED_DOWN, CLEAR_RESET_5, WAIT_INIT_5, CLEAR_CLAMP_AFTER_INIT,
@@ -202,8 +203,14 @@ begin
     endif;
     return OVERRUN;
   endif;
-  if EARLY_SKIP & !nothing_held(p, x) then
-    return SKIP;
+  if !nothing_held(p, x) then
+    if EARLY_SKIP then
+      return SKIP;
+    endif;
+    return OVERRUN;
+  endif;
+  if REBASE_BEYOND_WINDOW then
+    return REBASE;
   endif;
   return OVERRUN;
 end;
@@ -384,10 +391,20 @@ begin
     assert settled[c][psn] "a new descriptor was returned as a duplicate";
     send_return(p, h);
   case OVERRUN:
-    cover "overrun returned" true;
     assert exists s: slot_t do !held(p, x, s) endexists "an overrun was returned from a full window";
     assert first_unsettled(c) < stream_index(psn) "an in-order descriptor was returned as an overrun";
+    assert !nothing_held(p, x) "an arrival after a burst loss was returned as an overrun";
     send_return(p, h);
+  case REBASE:
+    -- nothing is held, so the head moves without shifting a slot, and the PSNs it passes
+    -- over are settled like those of a skipped gap
+    cover "context re-based" true;
+    while partition[p].context[x].head != distance(psn, WINDOW / 2) do
+      settled[c][partition[p].context[x].head] := true;
+      partition[p].context[x].head := (partition[p].context[x].head + 1) % PSN_RANGE;
+    end;
+    settled[c][psn] := true;
+    partition[p].context[x].slot[WINDOW / 2] := h;
   case CUT_THROUGH, STORE:
     if x = CONTEXTS then
       x := lowest_free(p);
