@@ -19,11 +19,13 @@ counters. It takes one arrival at a time and runs every release to completion
 before the next, so a held head slot never makes an arrival wait. The outcome
 is the one the specification gives once the waiting arrival is judged again.
 An arrival beyond the window that finds held slots behind a missing head slot
-skips the gap at once, counts a gap skip and is judged again.
+skips the gap at once, counts a gap skip and is judged again. One that finds
+nothing held re-bases its context to ``psn - WINDOW/2``, is held in its slot
+and counts an overrun.
 Age ticks are explicit calls. ``settle`` ticks until every context is free and
 returns the number of ticks it took.
 
-For every handle the model records its fate (released, duplicate, overrun or
+For every handle the model records its fate (released, duplicate or
 no-context) and, for a release, its rank among the releases of its
 connection. The model does not describe cycle timing, bank conflicts, credits,
 the merges or the pipeline position of a run. It therefore cannot say how a
@@ -57,7 +59,7 @@ PSN 0 shows on ``out_valid`` at the specified latency of 17.
 Code   Operation Argument and data
 ====== ========= ===================================================================
 0x01   send      data is the descriptor; argument [3:0] is the fate (0 release,
-                 1 duplicate, 2 overrun, 3 no-context), [31:16] the rank or 0xFFFF
+                 1 duplicate, 3 no-context), [31:16] the rank or 0xFFFF
 0x02   idle      argument cycles with ``in_valid`` low
 0x03   drain     wait until every accepted descriptor has left, argument is the time-out
 0x04   ready     [0] ``out_ready``, [1] ``cr_ready``, [2] and [3] toggle them at random,
@@ -112,8 +114,15 @@ reset                 ``in_ready``, ``out_valid`` and ``cr_valid`` are 0 from 5 
 hold                  no transfer on ``in_*`` from 4 cycles after INGRESS_HOLD is written
                       until it is cleared
 counters              ACCEPTED, RELEASED and RETURNED equal the bench's own counts since
-                      the last core reset; the return kinds add up to RETURNED
+                      the last core reset; DUPLICATES and NO_CONTEXT add up to RETURNED
 ===================== ===================================================================
+
+The overrun run also books descriptors by cycle for many connections at
+once, and a single process drives them onto ``in_*`` in the booked cycles. Each
+of these trials judges its own descriptors by the data, fate and order rules
+and names itself and its parameters in a failure, so the scoreboard leaves
+their handles to it. A trial that did not get its planned spacing at the port
+fails as well.
 
 Generated traffic keeps each connection within half a window of its lowest
 PSN that has not left, and starts connections at PSN 16 or above, where a new
@@ -140,8 +149,8 @@ to 9.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs``. The twelve take about 17 s
-of CPU together on the RTL, 5 s of it in ``tables``.
+Each run is one entry of the bench's ``plusargs``. The twelve take about 23 s
+together on the RTL, 6 s of it in ``tables`` and 3.5 s in ``overrun``.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +210,7 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
        send PSN 0 after 1 to 15, so that they are stored and wait beyond the
        window, then one connection in every partition for 200 cycles), which
-       must never overrun. Eight runs of four slots started behind other
+       must all be released. Eight runs of four slots started behind other
        releases while egress is stopped or toggles, with a repeat of the second
        slot sent 0 to 7 cycles after the first, which must be returned while
        PSN base + 17 is released. Three contexts of partition 4 whose runs of
@@ -247,17 +256,33 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        key.
      - DR-3, cases 2, 5
    * - ``+test=overrun``
-     - Offsets 15 and 16 with nothing held, an arrival beyond the window behind
-       a gap (the gap is skipped at once and the arrival stored, and the
-       skipped PSNs come back as duplicates), the same in every partition from
+     - Offset 16 with nothing held (the context is re-based and a PSN it
+       passed over comes back as a duplicate), an arrival beyond the window
+       behind a gap (the gap is skipped at once and the arrival stored, and the
+       skipped PSNs come back as duplicates), both in every partition from
        a different head slot, the early skip from head slot 8 in four trials per
        partition (head 24 with PSN 32 held, then PSN 40, in two trials behind a
        duplicate), where PSN 32 must leave within one tick period and not on
        expiry, back-to-back arrivals out of order to one context
        of every partition, offsets 2^23 - 1 and 2^23, duplicates behind the
-       head, a window across 2^24 with an early skip and an overrun across it,
-       and in-order cut-through over the wrap.
-     - overrun, early skip, PSN wrap
+       head, a window across 2^24 with an early skip and a re-base across it,
+       and in-order cut-through over the wrap. Then three sets of timed
+       trials. In the skip on arrival, a new connection holds P at slot 8, P + 8
+       follows in the next cycle and P - 2 comes s cycles after that, for s from
+       1 to 41, one trial per partition at a time at TICK_PERIOD 0xFFFF. P - 2
+       must be returned as a duplicate, P must leave before P + 1 is sent 60
+       cycles later, and P to P + 16 must leave in order. In the skip on expiry,
+       a new connection holds PSN 10 behind the gap 0 to 9 and sends PSN 4 d
+       cycles later, for every d from two tick periods less 10 to three tick
+       periods plus 110, at TICK_PERIOD 16, 23 and 30. Trials start one tick
+       period apart in each of four partitions, so each partition sees one phase
+       of its age tick. PSN 4 must leave as PSN 4 before PSN 10 or be returned.
+       In the burst loss, at TICK_PERIOD 256, a connection in each partition
+       sends PSN 0 to 39 one every 8 cycles, loses L PSNs (L from 17 to 32) and
+       sends 384 more. Every later descriptor must leave in order, the first
+       within three tick periods plus 100 cycles of its arrival, and OVERRUNS
+       must rise by one for each loss.
+     - re-base, early skip, gap skip timing, burst loss, PSN wrap
    * - ``+test=apb``
      - The reset value of every register, every read-write field with its width
        and side effect (INGRESS_HOLD on ``in_ready``, mask, clamp on STATUS,
@@ -271,10 +296,10 @@ of CPU together on the RTL, 5 s of it in ``tables``.
        ``rst_n`` rises, and the read must then complete.
      - registers
    * - ``+test=murphi``
-     - The thirteen Murphi counterexamples: initial head, PSN after the wrap,
+     - The fourteen Murphi counterexamples: initial head, PSN after the wrap,
        stale head for cut-through and for a duplicate (delays 1 to 8, egress
-       stops of 0 to 3 cycles), split lookup, overrun under backpressure, flush
-       with duplicates queued, resumed connection far from 0, freed context,
+       stops of 0 to 3 cycles), split lookup, overrun under backpressure, burst
+       loss behind an empty window, flush with duplicates queued, resumed connection far from 0, freed context,
        gap with no later arrival, mask change with a descriptor in the final
        merge, clamp opened in reset, and idle contexts freed during a burst
        with a new connection inserted.
