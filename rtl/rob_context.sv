@@ -296,10 +296,12 @@ module rob_context
           cache_way[e] <= fill_word[PSN_BITS];
           cache_set[e] <= fill_word[PSN_BITS+SET_BITS:PSN_BITS+1];
         end
-      end else if ((window_head_write || window_rebase) && window_head_entry[e]) begin
-        cache_head[e] <= window_rebase ? window_rebase_head : cache_head_next[e];
-      end else if (engine_head_write && engine_head_entry[e]) begin
-        cache_head[e] <= engine_head_skip ? cache_head_skip[e] : cache_head_next[e];
+      end else if (window_rebase && window_head_entry[e]) begin
+        cache_head[e] <= window_rebase_head;
+      end else if (engine_head_skip && engine_head_entry[e]) begin
+        cache_head[e] <= cache_head_skip[e];
+      end else if ((window_head_write && window_head_entry[e]) || (engine_head_write && engine_head_entry[e])) begin
+        cache_head[e] <= cache_head_next[e];
       end
     end
   end

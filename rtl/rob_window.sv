@@ -76,7 +76,6 @@ module rob_window
   logic [1:0]                            held_inside;
   logic [1:0]                            held_zero;
   logic [1:0]                            held_stale;
-  logic [1:0][PSN_BITS-1:0]              held_rebase_head;
 
   logic                                  current_valid;
   logic                                  current_no_context;
@@ -95,12 +94,12 @@ module rob_window
   logic [1:0]                            judged_cut_through;
   logic [1:0]                            judged_store;
   logic [1:0]                            judged_head_held;
-  logic [1:0]                            judged_skipped;
-  logic [1:0]                            judged_wait_move;
 
   logic                                  duplicate;
   logic                                  beyond;
-  logic                                  wait_move;
+  logic                                  stale;
+  logic                                  current_skipped;
+  logic                                  effects;
   logic                                  wait_head;
   logic                                  wait_gap;
   logic                                  current_moved;
@@ -139,7 +138,6 @@ module rob_window
       held_context[!pointer] <= forward_context;
       held_entry[!pointer] <= forward_no_context ? '0 : forward_entry;
       held_psn[!pointer] <= forward_psn;
-      held_rebase_head[!pointer] <= forward_psn - PSN_BITS'(WINDOW / 2);
       held_slot_data[!pointer] <= forward_slot_data;
     end
   end
@@ -161,7 +159,6 @@ module rob_window
     logic [PSN_BITS-1:0]     head_now;
     logic [PSN_BITS-1:0]     fresh_offset;
     logic [PSN_BITS-1:0]     fresh_offset_less;
-    logic                    refresh;
 
     assign loading = forward && (b[0] != pointer);
     assign tracked_context = loading ? forward_context : held_context[b];
@@ -200,18 +197,19 @@ module rob_window
       end
     end
 
-    // the head move is known last, so it makes the final choice
-    assign refresh = held_stale[b] && !loading;
-
     always_ff @(posedge clk) begin
-      if (moved) begin
-        held_offset[b] <= refresh ? fresh_offset_less : offset_less;
-        held_zero[b] <= refresh ? (fresh_offset_less == '0) : zero_less;
-        held_inside[b] <= refresh ? (fresh_offset_less < PSN_BITS'(WINDOW)) : inside_less;
+      if (held_stale[b] && !loading) begin
+        held_offset[b] <= moved ? fresh_offset_less : fresh_offset;
+        held_zero[b] <= moved ? (fresh_offset_less == '0) : (fresh_offset == '0);
+        held_inside[b] <= moved ? (fresh_offset_less < PSN_BITS'(WINDOW)) : (fresh_offset < PSN_BITS'(WINDOW));
+      end else if (moved) begin
+        held_offset[b] <= offset_less;
+        held_zero[b] <= zero_less;
+        held_inside[b] <= inside_less;
       end else begin
-        held_offset[b] <= refresh ? fresh_offset : offset_now;
-        held_zero[b] <= refresh ? (fresh_offset == '0) : zero_now;
-        held_inside[b] <= refresh ? (fresh_offset < PSN_BITS'(WINDOW)) : inside_now;
+        held_offset[b] <= offset_now;
+        held_zero[b] <= zero_now;
+        held_inside[b] <= inside_now;
       end
     end
   end
@@ -240,13 +238,8 @@ module rob_window
     assign head_slot_held = row[head_slot];
     assign anything_held = (row != '0) || (release_pending && release_pending_context == held_context[b]);
 
-    // an arrival never meets a skip of its own context: it waits a cycle and is judged
-    // again, because a store could land in a slot that the skip leaves
-    assign judged_skipped[b] = engine_head_skip && !held_no_context[b] && (engine_context == held_context[b]);
-
     always_comb begin
       judged_duplicate[b] = 1'b0;
-      judged_wait_move[b] = 1'b0;
       judged_rebase[b] = 1'b0;
       judged_wait_head[b] = 1'b0;
       judged_wait_gap[b] = 1'b0;
@@ -254,8 +247,6 @@ module rob_window
       judged_store[b] = 1'b0;
       if (held_no_context[b]) begin
         judged_duplicate[b] = 1'b0;
-      end else if (held_stale[b] || judged_skipped[b]) begin
-        judged_wait_move[b] = 1'b1;
       end else if (held_offset[b][PSN_BITS-1]) begin
         judged_duplicate[b] = 1'b1;
       end else if (held_inside[b]) begin
@@ -285,26 +276,30 @@ module rob_window
   assign beyond = judged_rebase[pointer];
   assign wait_head = judged_wait_head[pointer];
   assign wait_gap = judged_wait_gap[pointer];
-  assign wait_move = judged_wait_move[pointer];
   assign cut_through = judged_cut_through[pointer];
   assign store = judged_store[pointer];
 
+  // an arrival never meets a skip of its own context: it waits a cycle and is judged
+  // again, because a store could land in a slot that the skip leaves
+  assign stale = held_stale[pointer];
+  assign current_skipped = engine_head_skip && !current_no_context && (engine_context == current_context);
+
   assign give_back = current_no_context || duplicate;
-  assign hold = write_blocked || wait_move || wait_head || wait_gap || (cut_through && !release_room)
-                || (give_back && !return_room);
+  assign hold = write_blocked || stale || current_skipped || wait_head || wait_gap
+                || (cut_through && !release_room) || (give_back && !return_room);
   assign consume = current_valid && !hold;
 
   // effects on the context, gated by the early terms of the hold only
-  assign set_slot = current_valid && (store || beyond) && !write_blocked;
+  assign effects = current_valid && !write_blocked && !stale && !current_skipped;
+  assign set_slot = effects && (store || beyond);
   assign set_index = slot;
-  assign head_write = current_valid && cut_through && release_room && !write_blocked;
+  assign head_write = effects && cut_through && release_room;
   assign head_entry = current_entry;
 
   // beyond the window with nothing held, the context starts again from this psn as at
-  // allocation, so a lost burst opens a gap that the timer or a later arrival skips;
-  // its head is computed when the arrival is loaded, to keep the adder off the pointer
-  assign rebase = current_valid && beyond && !write_blocked;
-  assign rebase_head = held_rebase_head[pointer];
+  // allocation, so a lost burst opens a gap that the timer or a later arrival skips
+  assign rebase = effects && beyond;
+  assign rebase_head = psn - PSN_BITS'(WINDOW / 2);
 
   assign window_arrival = current_valid && !current_no_context;
   assign window_context = current_context;
@@ -322,7 +317,7 @@ module rob_window
     if (!reset_n) begin
       skip_request <= '0;
     end else begin
-      skip_request <= (current_valid && wait_gap && !current_moved) ? current_entry : '0;
+      skip_request <= (current_valid && wait_gap && !stale && !current_moved) ? current_entry : '0;
     end
   end
 
