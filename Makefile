@@ -18,10 +18,12 @@ include flow/checks.mk
 $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_LOAD),,rob_partition))
 $(eval $(call route_stages,top,$(TOP_DIR),$(TOP_ENV),$(TOP_LOAD),$(PARTITION_DIR)/9_final.gds,pollux_rob))
 
-.PHONY: ci bench bench-partition bench-top mutants coverage early check-floorplan model partition-global signoff handoff flat-timing upf-bad xreset-sim-fails
+.PHONY: ci bench bench-partition bench-top mutants coverage early check-floorplan model partition-global signoff handoff flat-timing upf-bad xreset-sim-fails \
+  check-sw-off-case check-sw-off-case-bad
 
 # continuous integration
-ci: bench mutants coverage partition-global early check-floorplan xreset-sim xreset-sim-fails
+ci: bench mutants coverage partition-global early check-floorplan xreset-sim xreset-sim-fails check-sw-off-case \
+  check-sw-off-case-bad
 
 partition-global: build/rob_partition/4_place_global.odb
 
@@ -50,6 +52,21 @@ check-floorplan: build/rob_partition/4_place_global.odb
 	FLOW_LEVEL=rob_partition CHECK_DATABASE=build/rob_partition/4_place_global.odb CHECK_UTILISATION_LIMIT=53 \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl
 	$(MAKE) -f tests/cases/floorplan_bad/Makefile
+
+# every output of partitions 4 to 7 held at its clamp by the func_sw_off constraints
+# The partition stays a black box, so the check needs only the top's synthesized netlist.
+check-sw-off-case: $(TOP_DIR)/1_synth.v
+	@mkdir -p build/checks
+	sta -no_init -exit scripts/check_sw_off_case.tcl > build/checks/sw_off_case.log 2>&1; \
+	  status=$$?; tail -1 build/checks/sw_off_case.log; exit $$status
+
+# the same check with the constant on the CLAMP register alone must fail
+check-sw-off-case-bad: $(TOP_DIR)/1_synth.v
+	@mkdir -p build/checks
+	! CASE_SDC=tests/cases/sw_off_case_bad.sdc sta -no_init -exit scripts/check_sw_off_case.tcl \
+	  > build/checks/sw_off_case_bad.log 2>&1
+	tail -1 build/checks/sw_off_case_bad.log
+	grep -q '^open: u_part4/.* reaches u_clamp4\.' build/checks/sw_off_case_bad.log
 
 # the four-state reset simulation must fail on its damaged copy
 xreset-sim-fails:
