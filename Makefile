@@ -18,7 +18,7 @@ include flow/checks.mk
 $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_LOAD),,rob_partition))
 $(eval $(call route_stages,top,$(TOP_DIR),$(TOP_ENV),$(TOP_LOAD),$(PARTITION_DIR)/9_final.gds,pollux_rob))
 
-.PHONY: ci bench bench-partition bench-top mutants coverage early check-floorplan model partition-global signoff handoff flat-timing upf-bad xreset-sim-fails \
+.PHONY: ci bench bench-partition bench-top mutants coverage early check-floorplan model partition-global signoff handoff flat-timing upf-bad isolation-bad xreset-sim-fails \
   check-sw-off-case check-sw-off-case-bad
 
 # continuous integration
@@ -134,6 +134,16 @@ handoff: partition-final partition-views top-final
 # the power intent's isolation check on a copy that moves partition 3 into the switched domain
 upf-bad: $(TOP_DIR)/2_floorplan.odb
 	openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit tests/cases/upf_bad/check.tcl
+
+# the isolation check on a copy of the placed top with a buffer ahead of a clamp gate
+ISOLATION_DATABASE ?= $(TOP_DIR)/5_place.odb
+
+isolation-bad: $(ISOLATION_DATABASE)
+	@mkdir -p build/check_isolation
+	ISOLATION_DATABASE=$(ISOLATION_DATABASE) openroad -no_init -no_splash -threads $(CHECK_THREADS) \
+	  -exit tests/cases/isolation_bad/check.tcl > build/check_isolation/check.log 2>&1; \
+	  status=$$?; grep -E '^(iso_|isolation)' build/check_isolation/check.log; exit $$status
+	grep -q '^iso_sw_outputs: u_part4/rl_valid reaches isolation_bad_buffer ' build/check_isolation/check.log
 
 # protocol and pipeline models, outside continuous integration
 model:

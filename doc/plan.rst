@@ -424,7 +424,10 @@ late, which the power sequences absorb, since their register writes are many
 cycles apart. ``test_mode`` opens the clamps
 so that the scan chains of partitions 4 to 7 reach their ports. Inputs of
 partitions 4 to 7 are driven from the powered top and need no isolation. The
-UPF declares both domains and the clamp strategy.
+UPF declares both domains and the clamp strategy. No other cell may sit
+between an output of partitions 4 to 7 and its clamp gate, because it would be
+on VDD with a floating input while VDD_SW is off, so repair is kept off those
+nets in every stage.
 
 Power sequences
 ~~~~~~~~~~~~~~~

@@ -424,8 +424,15 @@ Check                           What it shows                                   
 floorplan check                 utilisation, keep-out, pin sides, macro           ``tests/cases/floorplan_bad``
 (``make check-floorplan``)      orientation, channels, chains, routing layers,
                                 SLVT share
-power intent (``make upf-bad``) every output of the switched domain reaches      ``tests/cases/upf_bad``, partition 3 put
-                                only clamp gates                                  in the switched domain
+power intent (``make upf-bad``, every output of the switched domain reaches      ``tests/cases/upf_bad``, partition 3 put
+``make isolation-bad``)         only clamp gates, in the grid stage and before    in the switched domain;
+                                every stage from placement to the final           ``tests/cases/isolation_bad``, a buffer
+                                database writes                                   between ``u_part4/rl_valid`` and its
+                                                                                  clamp gate
+``make check-sw-off-case``      OpenSTA, top netlist from synthesis with the      ``tests/cases/sw_off_case_bad.sdc``, the
+                                partition as a black box: in ``func_sw_off``      constant on the CLAMP register alone
+                                every cell that an output of partitions 4 to 7
+                                reaches is held at 0
 =============================== ================================================ ==========================================
 
 The scan shift simulation gives every storage cell a 50 ps clock-to-output

@@ -74,7 +74,8 @@ $(PARTITION_DIR)/4_place_global.odb: $(PARTITION_STAMPS)/4_place_global
 
 # repair and detailed placement
 $(PARTITION_STAMPS)/5_place: $(PARTITION_DIR)/4_place_global.odb flow-force
-	@$(FLOW_STAMP) $@ $< $(PARTITION_LOAD) flow/common/place_detail.tcl flow/rob_partition/place.tcl
+	@$(FLOW_STAMP) $@ $< $(PARTITION_LOAD) flow/common/place_detail.tcl flow/rob_partition/place.tcl \
+	  flow/common/isolation.tcl
 
 $(PARTITION_DIR)/5_place.odb: $(PARTITION_STAMPS)/5_place
 	$(PARTITION_ENV) $(FLOW_TIME) -o $(PARTITION_LOGS)/5_place.time \

@@ -8,7 +8,8 @@ CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28
 # The stage runs the first of its scripts; the others are those that it sources.
 define route_stage
 $(2)/stamps/$(4): $(2)/$(5) flow-force
-	@$$(FLOW_STAMP) $$@ $$< $(3) $(6) $(2:build/%=flow/%)/place.tcl $(2:build/%=flow/%)/route.tcl
+	@$$(FLOW_STAMP) $$@ $$< $(3) $(6) $(2:build/%=flow/%)/place.tcl $(2:build/%=flow/%)/route.tcl \
+	  flow/common/isolation.tcl
 
 $(2)/$(4).odb: $(2)/stamps/$(4)
 	$(1) $$(FLOW_TIME) -o $(2)/logs/$(4).time \

@@ -2,6 +2,7 @@ set stage_input 5_place.odb
 source flow/common/load.tcl
 source flow/$::env(FLOW_LEVEL)/place.tcl
 source flow/$::env(FLOW_LEVEL)/route.tcl
+source flow/common/isolation.tcl
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
@@ -39,4 +40,7 @@ report_clock_skew >> $report_dir/6_cts.skew
 report_clock_latency >> $report_dir/6_cts.skew
 set stage_name 6_cts
 source flow/common/report.tcl
+if {[info exists power_intent]} {
+  check_isolation [ord::get_db_block]
+}
 write_db $build_dir/6_cts.odb

@@ -4,6 +4,7 @@ source flow/common/load.tcl
 source flow/$::env(FLOW_LEVEL)/place.tcl
 source flow/$::env(FLOW_LEVEL)/route.tcl
 source flow/common/port_hold.tcl
+source flow/common/isolation.tcl
 set block [ord::get_db_block]
 
 # threshold swap on the routed database
@@ -318,4 +319,7 @@ puts "eco: $swapped cells swapped to another threshold flavour, [worst_slacks]"
 
 set stage_name 8_eco
 source flow/common/report.tcl
+if {[info exists power_intent]} {
+  check_isolation [ord::get_db_block]
+}
 write_db $build_dir/8_eco.odb

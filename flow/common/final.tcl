@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set stage_input 8_eco.odb
 source flow/common/load.tcl
 source flow/$::env(FLOW_LEVEL)/route.tcl
+source flow/common/isolation.tcl
 
 # fill
 # Decaps first, then the plain fillers for the gaps they leave. Each gap takes
@@ -15,6 +16,11 @@ foreach tag $vt_tags {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# switched outputs on the final database
+if {[info exists power_intent]} {
+  check_isolation [ord::get_db_block]
+}
 
 # hand-off files
 # They are written before the extraction, which drops the detailed router's patches (16,066 M2

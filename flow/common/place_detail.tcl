@@ -1,6 +1,7 @@
 set stage_input 4_place_global.odb
 source flow/common/load.tcl
 source flow/$::env(FLOW_LEVEL)/place.tcl
+source flow/common/isolation.tcl
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
@@ -44,4 +45,7 @@ check_placement -verbose
 estimate_parasitics -placement
 set stage_name 5_place
 source flow/common/report.tcl
+if {[info exists power_intent]} {
+  check_isolation [ord::get_db_block]
+}
 write_db $build_dir/5_place.odb

@@ -8,6 +8,7 @@ set stage_input 7_route_global.odb
 source flow/common/load.tcl
 source flow/$::env(FLOW_LEVEL)/place.tcl
 source flow/$::env(FLOW_LEVEL)/route.tcl
+source flow/common/isolation.tcl
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 if {[info commands route_edits] ne ""} {
@@ -26,4 +27,7 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $report_dir/$route_stage_name.antenna.rpt
 
+if {[info exists power_intent]} {
+  check_isolation [ord::get_db_block]
+}
 write_db $build_dir/$route_stage_name.odb

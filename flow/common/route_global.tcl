@@ -3,6 +3,7 @@ set stage_input 6_cts.odb
 source flow/common/load.tcl
 source flow/$::env(FLOW_LEVEL)/place.tcl
 source flow/$::env(FLOW_LEVEL)/route.tcl
+source flow/common/isolation.tcl
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
@@ -60,5 +61,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 set stage_name 7_route_global
 source flow/common/report.tcl
+if {[info exists power_intent]} {
+  check_isolation [ord::get_db_block]
+}
 write_guides $build_dir/7_route_global.guide
 write_db $build_dir/7_route_global.odb

@@ -30,6 +30,7 @@ set ingress_span 64.0
 set power_net VDD
 set switched_power_net VDD_SW
 set ground_net VSS
+set power_intent upf/pollux_rob.upf
 
 # clocks
 set clock_port clk

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # supplies from the power intent
 source flow/pollux_rob/upf.tcl
-read_power_intent upf/pollux_rob.upf
+read_power_intent $power_intent
 connect_domains $block
 global_connect
 check_isolation $block

@@ -1,6 +1,7 @@
 set stage_input 3_pdn.odb
 source flow/common/load.tcl
 source flow/pollux_rob/place.tcl
+source flow/common/isolation.tcl
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -114,4 +115,5 @@ puts "keep-out: $moved_out cells moved to its edge"
 
 set stage_name 4_place_global
 source flow/common/report.tcl
+check_isolation $block
 write_db $build_dir/4_place_global.odb

@@ -11,7 +11,8 @@ TOP_ENV := FLOW_LEVEL=pollux_rob FLOW_THREADS=$(TOP_THREADS) TMPDIR=/tmp
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_VIEWS := $(PARTITION_DIR)/rob_partition.lef $(PARTITION_DIR)/rob_partition_slow.lib $(PARTITION_DIR)/rob_partition_fast.lib
 TOP_SETTINGS := flow/common/platform.tcl flow/pollux_rob/config.tcl
-TOP_LOAD := $(TOP_SETTINGS) flow/common/load.tcl flow/common/report.tcl sdc/pollux_rob.func.sdc sdc/pollux_rob.common.sdc
+TOP_LOAD := $(TOP_SETTINGS) flow/common/load.tcl flow/common/report.tcl sdc/pollux_rob.func.sdc sdc/pollux_rob.common.sdc \
+  upf/pollux_rob.upf flow/pollux_rob/upf.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
 
@@ -52,7 +53,8 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_STAMPS)/3_pdn
 # global placement and top chains
 $(TOP_STAMPS)/4_place_global: $(TOP_DIR)/3_pdn.odb flow-force
 	@$(FLOW_STAMP) $@ $< $(TOP_LOAD) flow/pollux_rob/place_global.tcl flow/pollux_rob/place.tcl \
-	  flow/pollux_rob/units.tcl flow/pollux_rob/scan_stitch.tcl flow/pollux_rob/scan_enable.tcl
+	  flow/pollux_rob/units.tcl flow/pollux_rob/scan_stitch.tcl flow/pollux_rob/scan_enable.tcl \
+	  flow/common/isolation.tcl
 
 $(TOP_DIR)/4_place_global.odb: $(TOP_STAMPS)/4_place_global
 	$(TOP_ENV) $(FLOW_TIME) -o $(TOP_LOGS)/4_place_global.time \
@@ -61,7 +63,7 @@ $(TOP_DIR)/4_place_global.odb: $(TOP_STAMPS)/4_place_global
 
 # repair and detailed placement
 $(TOP_STAMPS)/5_place: $(TOP_DIR)/4_place_global.odb flow-force
-	@$(FLOW_STAMP) $@ $< $(TOP_LOAD) flow/common/place_detail.tcl flow/pollux_rob/place.tcl
+	@$(FLOW_STAMP) $@ $< $(TOP_LOAD) flow/common/place_detail.tcl flow/pollux_rob/place.tcl flow/common/isolation.tcl
 
 $(TOP_DIR)/5_place.odb: $(TOP_STAMPS)/5_place
 	$(TOP_ENV) $(FLOW_TIME) -o $(TOP_LOGS)/5_place.time \

@@ -100,26 +100,66 @@ proc connect_domains {block} {
 }
 
 # isolation
-# Every output of a switched domain must reach only the clamp gates of rob_clamp, which stand as the
-# isolation cells.
-proc check_isolation {block} {
-  set unclamped 0
+# Each output of a switched domain that has a net, as {rule element pin} with the pin's iterm.
+proc switched_outputs {block} {
+  set outputs {}
   foreach rule $upf::isolation {
     lassign $rule rule_name domain applies_to
+    if {$applies_to ne "outputs"} {
+      error "set_isolation $rule_name: only -applies_to outputs is read"
+    }
     foreach element [domain_elements $domain] {
-      foreach iterm [[$block findInst $element] getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-          if {$load eq $iterm} continue
-          if {![string match u_clamp* [[$load getInst] getName]]} {
-            puts "$rule_name: $element/[[$iterm getMTerm] getName] reaches [[$load getInst] getName] unclamped"
-            incr unclamped
-          }
+      set inst [$block findInst $element]
+      if {$inst eq "NULL"} {
+        error "$rule_name: $element of $domain is not in the design"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [list $rule_name $element $iterm]
         }
       }
     }
   }
-  if {$unclamped > 0} {
-    error "$unclamped outputs of the switched domain pass no clamp"
+  if {[llength $outputs] == 0} {
+    error "no output of a switched domain found"
   }
+  return $outputs
+}
+
+# Repair may not put a cell on these nets. It would be on VDD, with its input floating while the domain
+# is off.
+proc keep_isolation {block} {
+  set outputs [switched_outputs $block]
+  foreach output $outputs {
+    [[lindex $output 2] getNet] setDoNotTouch 1
+  }
+  puts "isolation: [llength $outputs] nets from switched outputs marked dont_touch"
+}
+
+# Every output of a switched domain must reach only clamp gates of rob_clamp (AND2 cells in u_clamp4 to
+# u_clamp7), which stand as the isolation cells, and no port.
+proc check_isolation {block} {
+  set unclamped 0
+  set outputs [switched_outputs $block]
+  foreach output $outputs {
+    lassign $output rule_name element iterm
+    set net [$iterm getNet]
+    set pin $element/[[$iterm getMTerm] getName]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set inst [$load getInst]
+      if {![string match u_clamp*.u_gate [$inst getName]] || ![string match AND2* [[$inst getMaster] getName]]} {
+        puts "$rule_name: $pin reaches [$inst getName] ([[$inst getMaster] getName]) unclamped"
+        incr unclamped
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      puts "$rule_name: $pin reaches port [$bterm getName] unclamped"
+      incr unclamped
+    }
+  }
+  if {$unclamped > 0} {
+    error "$unclamped loads of switched outputs are not clamp gates"
+  }
+  puts "isolation: [llength $outputs] switched outputs reach only clamp gates"
 }
