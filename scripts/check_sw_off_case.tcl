@@ -82,7 +82,7 @@ foreach partition $switched_partitions {
 set timed_paths 0
 if {$partition_view} {
   foreach pin $outputs {
-    set paths [find_timing_paths -from $pin -path_delay min_max -unconstrained -group_path_count 1]
+    set paths [find_timing_paths -from $pin -path_delay min_max -group_path_count 1]
     if {[llength $paths] > 0} {
       puts "timed: a path from [get_full_name $pin] to [get_full_name [get_property [lindex $paths 0] endpoint]]"
       incr timed_paths
