@@ -19,6 +19,8 @@ foreach iterm [$net getITerms] {
 if {$gate eq ""} {
   error "isolation-bad: u_part4/rl_valid has no load"
 }
+# the flow's dont_touch mark keeps the net from being cut, so it is lifted on this one
+$net setDoNotTouch 0
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] isolation_bad_buffer]
 lassign [[$gate getInst] getLocation] x y
 $buffer setLocation $x $y

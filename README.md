@@ -162,9 +162,26 @@ Closed:
 - `.ci/run` (`make -j5 ci`) passed with an empty home directory on a clean
   checkout of `d289cd9` in about 12 minutes, within the 20-minute aim
   (19.3 minutes at `0f9c7e6`).
-- The UPF is read in the top's grid stage: its domains drive the supply
-  connections, and its isolation rule is held to the clamps (`make upf-bad`
-  shows a failing copy).
+- The UPF is read by the top's flow. Its domains drive the supply
+  connections in the grid stage, and the nets from the outputs of
+  partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
+  stage that can buffer. The grid stage and every stage from placement to
+  the final database fail if a switched output reaches anything but a
+  clamp gate (`make upf-bad` and `make isolation-bad` show failing copies).
+  On the top placed on the placed partition's views by the flow of
+  `b7343c4`, all 636 switched outputs reach only their clamp gates after
+  global placement and after placement repair (no buffer on any of them,
+  every net still marked), where timing-driven global placement without the
+  mark had put 14 buffers on outputs of partition 7. No routed top has been
+  built with it yet.
+- In `func_sw_off` the constant sits on the QN pins of the four clamp
+  register copies, so every clamp enable is 0 and no path out of
+  partitions 4 to 7 is timed. `make check-sw-off-case` (in `make ci`) shows
+  it on the synthesized top with the partition as a black box, and fails on
+  the constant on the CLAMP register alone; with the partition's timing view
+  (`CASE_PARTITION_LIB`) it also counts the timed paths from the switched
+  outputs (none, against 636 outputs with one on the constant on the
+  register).
 - The own checks each fail on their damaged input: the scan shift
   simulation, the four-state reset simulation (in `make ci`), the
   four-state simulation with `VDD_SW` off, the floorplan and scan check with
@@ -264,7 +281,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
-| `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation with its failing case, side by side |
+| `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation with its failing case, the `func_sw_off` clamp check with its failing case, side by side |
 | `make partition-place`, `make partition-final` | the partition to placement, or to its routed database, netlist, SPEF and GDS |
 | `make partition-views` | the partition's LEF and one Liberty view a corner, from its routed database (`PARTITION_VIEW_SOURCE=5_place.odb` or `7_route_global.odb` for an earlier start of the top; views from the placed partition have no clock insertion delay and serve the top's placement only, r09) |
 | `make top-place`, `make top-final` | the top to placement, or to its routed database, netlist, SPEF and GDS |
@@ -272,6 +289,8 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff/` |
 | `make sw-off-sim`, `make sw-off-sim-bad` | four-state simulation with `VDD_SW` off, and its failing case |
 | `make upf-bad` | the power intent's isolation check on a copy that must fail |
+| `make isolation-bad` | the isolation check on a copy of the placed top (`ISOLATION_DATABASE`) with a buffer ahead of a clamp gate, which must fail |
+| `make check-sw-off-case` | every output of partitions 4 to 7 held at its clamp in `func_sw_off`, on the synthesized top |
 | `make model` | the Murphi models of the reorder protocol and the partition pipeline |
 
 Build results go to `build/`, which may be a link to a scratch disk. Each
