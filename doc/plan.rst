@@ -219,7 +219,7 @@ Sizes and margins). With a partition of ``w`` x ``h``::
    H = 3*h + 4*c
 
 The outline is fixed at RTL freeze (see RTL freeze below): a partition of
-196.56 x 95.04 um and a die of 632.88 x 328.32 um (1.93:1).
+196.56 x 99.36 um and a die of 632.88 x 341.28 um (1.85:1).
 
 Slots
 ~~~~~
@@ -328,32 +328,33 @@ release and handle-return pins in its east part.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit e1dfc89 with ``WINDOW`` = 16. Two changes to the
-top followed the freeze: each clamp has its own copy of the clamp register
-(see Power), and ``rob_apb`` takes the core-reset flag through a register of
-its own (see Clock-domain crossings). The partition is unchanged, and so is the outline. The outline
-follows from the placed partition of that RTL, whose cells (scan flops,
-clock gates, taps and the buffers of placement repair) cover 7,138 um2. The
-seven macros cover 3,765 um2. The macro row fixes the width, and the height is
-the step of the 2.16 um grid that comes nearest to 53% without passing it:
+The RTL is frozen with ``WINDOW`` = 16, the partition at commit 8bab169
+(the one-step gap skip and the re-base beyond an empty window) and the top
+at commit 5bf4ad8. Each clamp has its own copy of the clamp register (see
+Power), and ``rob_apb`` takes the core-reset flag through a register of its
+own (see Clock-domain crossings). The outline follows from the placed
+partition of that RTL, whose cells (scan flops, clock gates, taps and the
+buffers of placement repair) cover 7,514 um2. The seven macros cover
+3,765 um2. The macro row fixes the width, and the height is the step of the
+2.16 um grid that comes nearest to 53% without passing it:
 
 ======================== ============================== ===================
 Quantity                 Derivation                     Value
 ======================== ============================== ===================
-partition ``w`` x ``h``  width of the macro row         196.56 x 95.04 um
-partition core           ``w`` and ``h`` less 2 x 2.16  192.24 x 90.72 um
-core outside the macros  17,440 - 3,765                 13,675 um2
-utilisation at placement 7,138 / 13,675                 52.2%
-die ``W`` x ``H``        ``3*w + 4*c`` by ``3*h + 4*c`` 632.88 x 328.32 um
+partition ``w`` x ``h``  width of the macro row         196.56 x 99.36 um
+partition core           ``w`` and ``h`` less 2 x 2.16  192.24 x 95.04 um
+core outside the macros  18,270 - 3,765                 14,505 um2
+utilisation at placement 7,514 / 14,505                 51.8%
+die ``W`` x ``H``        ``3*w + 4*c`` by ``3*h + 4*c`` 632.88 x 341.28 um
 keep-out, x              ``W/3`` to ``W/3 + W/5``       210.96 to 337.54 um
-keep-out, y              0 to ``H/3``                   0 to 109.44 um
+keep-out, y              0 to ``H/3``                   0 to 113.76 um
 spine above the keep-out ``2c/3``                       7.2 um
 top block area, x        keep-out to partition 3        337.54 to 425.52 um
 ======================== ============================== ===================
 
-The next step of the grid (92.88 um) would give 53.8%. The clock tree, hold
-repair and routing repair add cells after placement, so the routed
-utilisation is higher (see the run records).
+The next step down (97.20 um) places the same netlist at 53.3%. The clock
+tree, hold repair and routing repair add cells after placement, so the
+routed utilisation is higher (see the run records).
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -673,10 +674,8 @@ Macro                            Count  Size (um)           Area (um²)
 total                            7                          3,765.34
 ================================ ====== =================== ==============
 
-``A_cells`` is the standard-cell area of the partition's synthesis with scan
-flops, taken from its run. The first full netlist placed at 7,650 um²,
-which gave the outline of 196.56 x 99.36 um (19,530 um²); the netlist of the
-placement record fills 49.2% of it. The macro row
+``A_cells`` is the standard-cell area of the placed partition with scan
+flops, taken from its run (see RTL freeze). The macro row
 is 6 x 16.72 + 8.36 = 108.68 um wide, leaving the rest of the width for the
 four pin channels and spacing. The banks stand 42 um deep, so the outline
 keeps a logic band of about the same depth above them. Turning the macros so

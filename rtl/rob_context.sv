@@ -311,9 +311,8 @@ module rob_context
   always_comb begin
     for (int e = 0; e < CACHE_ENTRIES; e++) begin
       cache_head_next[e] = cache_head[e] + 1'b1;
-      cache_head_skip[e][SLOT_BITS-1:0] = engine_skip_slot;
-      cache_head_skip[e][PSN_BITS-1:SLOT_BITS] = cache_head[e][PSN_BITS-1:SLOT_BITS]
-                                                 + (PSN_BITS-SLOT_BITS)'(engine_skip_wrap);
+      cache_head_skip[e] = {(PSN_BITS-SLOT_BITS)'(cache_head[e] >> SLOT_BITS) + (PSN_BITS-SLOT_BITS)'(engine_skip_wrap),
+                            engine_skip_slot};
     end
   end
 
