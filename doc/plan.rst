@@ -328,13 +328,13 @@ release and handle-return pins in its east part.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen with ``WINDOW`` = 16, the partition at commit 8bab169
+The RTL is frozen with ``WINDOW`` = 16, the partition at commit 8923c4e
 (the one-step gap skip and the re-base beyond an empty window) and the top
 at commit 5bf4ad8. Each clamp has its own copy of the clamp register (see
 Power), and ``rob_apb`` takes the core-reset flag through a register of its
 own (see Clock-domain crossings). The outline follows from the placed
 partition of that RTL, whose cells (scan flops, clock gates, taps and the
-buffers of placement repair) cover 7,514 um2. The seven macros cover
+buffers of placement repair) cover 7,582 um2. The seven macros cover
 3,765 um2. The macro row fixes the width, and the height is the step of the
 2.16 um grid that comes nearest to 53% without passing it:
 
@@ -344,7 +344,7 @@ Quantity                 Derivation                     Value
 partition ``w`` x ``h``  width of the macro row         196.56 x 99.36 um
 partition core           ``w`` and ``h`` less 2 x 2.16  192.24 x 95.04 um
 core outside the macros  18,270 - 3,765                 14,505 um2
-utilisation at placement 7,514 / 14,505                 51.8%
+utilisation at placement 7,582 / 14,505                 52.3%
 die ``W`` x ``H``        ``3*w + 4*c`` by ``3*h + 4*c`` 632.88 x 341.28 um
 keep-out, x              ``W/3`` to ``W/3 + W/5``       210.96 to 337.54 um
 keep-out, y              0 to ``H/3``                   0 to 113.76 um
@@ -352,7 +352,7 @@ spine above the keep-out ``2c/3``                       7.2 um
 top block area, x        keep-out to partition 3        337.54 to 425.52 um
 ======================== ============================== ===================
 
-The next step down (97.20 um) places the same netlist at 53.3%. The clock
+The next step down (97.20 um) placed the first netlist of the mend at 53.3%. The clock
 tree, hold repair and routing repair add cells after placement, so the
 routed utilisation is higher (see the run records).
 

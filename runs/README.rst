@@ -79,6 +79,10 @@ partition, hold buffers    sign-off, whole  +2.2          0         +1.0        
 top, on the views of r19   placement        -91.7         -11.17                         50,672     r19
 top, on the views of r19   clock tree       -278.1        -31.54    -120.9               57,547     r19
 top, on the views of r19   global route     -384.9        -221.36   -223.6    6,334      58,076     r19
+partition, mend, 95.04 um  global placement -46.2         -0.92                          51,141     r22
+partition, mend, 95.04 um  placement        +9.0          0                              52,099     r22
+partition, mend, 99.36 um  global placement -76.7         -46.89                         52,116     r22
+partition, mend, 99.36 um  placement        -13.5         -0.01                          53,058     r22
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -107,3 +111,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r19: hold buffers on the partition's input port paths, routed with the rest (``r19_partition_hold_buffers.rst``)
 * r20: the top routed on the views of the signed-off partition, and judged whole (``r20_top_on_r19.rst``)
 * r21: the ingress's lanes along the west margin, and VSS straps in the VDD_SW slot (``r21_top_ingress_ground.rst``)
+* r22: the mended window on a taller partition (``r22_partition_window_mend.rst``)

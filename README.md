@@ -12,41 +12,28 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 ![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
 
-The design is **not signed off**. The partition's RTL is frozen (commit
-`e1dfc89`) with the outline that the plan derives from it; the top's RTL
-changed after the freeze at commit `64ca66f`, when each clamp got its own
-copy of the clamp register, and again when the APB slave took the
-core-reset flag through a register of its own (the plan, RTL freeze). No
-layout has been built from the second change. Both levels now have
-a routed database, a GDS and a whole sign-off run. The partition is
-signed off: with hold buffers on its input port paths, chosen on the
-routed database and routed with the rest, and an ECO that chooses each
-port path's flavours again after any clock leaf swap, its whole run ends
-`SIGNOFF PASS` (runs/r19: setup +2.2 ps at SS, hold +1.0 ps at FF). The
-top built on the views of that partition (runs/r20, flow of `d289cd9`) was
-routed and judged whole with `--record`: its levels check now passes its
-partition item, and routing, ir, drc, lvs, slack, clocks and electrical
-stay open (setup -300.6 ps, hold -203.7 ps at SS, 20,962 routing
-violations, VSS drop 1.98%). The next top (runs/r21, flow of `0cc88c8`)
-spreads the ingress's lanes along 64 um of the west margin and gives VSS
-the empty `VDD_SW` slot of the M8 and M9 straps outside the `VDD_SW`
-rectangle: its global route ends at 3,386 overflow (r20: 6,334), its
-detailed route at 14,875 markers (22,240), and its whole sign-off run
-with `--record` passes 22 checks, levels and the static drop on all three rails (VSS 1.78%) among them, and
-reads setup -289.1 ps, hold -108.0 ps, port skew 68.0 ps and 13,806
-routing violations; routing, drc, lvs, slack, clocks and electrical stay
-open. The top was first routed
-with its merges in bands in r17. With the final and south row merges held in
-the top block area and the cells that global placement leaves in the
-keep-out moved toward their connections, its global route after the tree
-falls from 61,185 to 7,369 overflow on the routed partition's views, and the
-two passes of its detailed route leave 22,636 markers (r10: 14,188), now in
-the packed merge bands rather than across the keep-out. Its grid (r14)
-meets the static drop on VDD and `VDD_SW` and misses it on VSS by 0.18%.
-That top was then judged whole by `signoff run` with `--record` (runs/r17:
-21 checks pass, and routing, ir, drc, lvs, slack, clocks, electrical and
-levels stay open). The open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**, and no layout of its present RTL has
+been routed. After the last layouts the RTL, constraints and flow were
+mended: a gap skip moves a context's head to its first held slot in one
+step, and an arrival beyond the window of a context with nothing held
+re-bases that context instead of being returned (partition RTL of
+`8bab169`), the APB slave takes the core-reset flag through a `pclk`
+register of its own (`5bf4ad8`), the `func_sw_off` constraints hold each
+clamp's own register copy (`e8c9eeb`), and the top flow keeps repair off
+the nets from partitions 4 to 7 to their clamps and checks isolation up
+to the final database (`b7343c4`). The mended partition needs 196.56 x
+99.36 um to stay within 53% at placement (`b750162`). On that outline
+the partition of r22 (flow of `8923c4e`) is placed at
+52.3% with setup -13.5 ps at SS on one output port (runs/r22); it has not been routed, and the
+top has not been built on it.
+
+The earlier layouts stand for the RTL of `e1dfc89` (partition) and
+`64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
+PASS`, setup +2.2 ps at SS, hold +1.0 ps at FF), and the top built on it
+(runs/r21, flow of `0cc88c8`) passed 22 checks of its whole run with
+`--record`, with routing, drc, lvs, slack, clocks and electrical open
+(setup -289.1 ps, hold -108.0 ps at SS, 13,806 routing violations). The
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -80,14 +67,14 @@ is an estimate.
 | ingress rate, workload run | at least 1.0 per cycle | 1.0 | bench `+test=workload` |
 | latency of an in-order descriptor | at most 20 cycles | 17 edges to `out_valid`, so it leaves at the 18th | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
-| partition setup at placement | WNS within 5% of 833 ps | -0.3 ps | runs/r09 |
+| partition setup at placement | WNS within 5% of 833 ps | -13.5 ps on the mended RTL (r22); -0.3 ps on the earlier RTL (r09) | runs/r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
 | partition setup and hold, routed and extracted | 0 at SS and FF | met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r21, r20, r17, r12), flat timing (r20, r12) |
-| partition size | about 24,000 instances | 46,466 cells at synthesis, 55,458 routed without fill | runs/r08, r09 |
+| partition size | about 24,000 instances | 47,029 cells at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
-| partition utilisation at RTL freeze | 53% | 52.9% placed, 58.0% routed | runs/r09 |
+| partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
 | SLVT share | at most 35% | 12.1% in the routed partition of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
@@ -113,17 +100,16 @@ Closed:
   control logic, on the RTL with the clamp copies, after directed cases for
   three survivors) and at the partition with the top's runs as an extra
   bench (26 of 30, 18 of 20), and coverage passes.
-- The partition's RTL is frozen at commit `e1dfc89`, and the plan derives the
-  outline from it: partition 196.56 x 95.04 um (52.2% placed), die 632.88 x
-  328.32 um, keep-out from x = 210.96 to 337.54 um and y = 0 to 109.44 um.
-  The top's two changes after the freeze, a clamp register at each clamp
-  (commit `64ca66f`) and a register for the core-reset flag in the APB
-  slave, leave the outline as it is.
-- The partition runs from RTL to GDS and is signed off: its whole run on
-  the routed partition of r19 (recorded in `runs/signoff.csv`) ends
-  `SIGNOFF PASS` with all 27 applicable checks passing (18 minutes). Its
-  static drop is 0.36% against its 0.6% share, its power 45.2 mW. The
-  floorplan and scan check passes on it (12.1% SLVT).
+- The RTL is frozen again after the mends: the partition at commit
+  `8923c4e`, the top at `5bf4ad8`. The plan derives the outline from the
+  placed partition: 196.56 x 99.36 um, die 632.88 x 341.28 um, keep-out
+  from x = 210.96 to 337.54 um and y = 0 to 113.76 um (the earlier RTL of
+  `e1dfc89` fitted 196.56 x 95.04 um).
+- The partition of the earlier RTL (`e1dfc89`) ran from RTL to GDS and was
+  signed off: its whole run on the routed partition of r19 (recorded in
+  `runs/signoff.csv`) ended `SIGNOFF PASS` with all 27 applicable checks
+  passing (18 minutes), static drop 0.36% against its 0.6% share, power
+  45.2 mW, 12.1% SLVT. The mended partition has not been routed.
 - The top runs from RTL to GDS (runs/r12): the routed top of r10 went
   through the ECO and final stages (131,726 fill cells) to a 195 MB GDS, and
   the floorplan and scan check passes on both routed databases. Its whole
@@ -186,6 +172,39 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`, with its figure):
 
+- No layout of the present RTL has been routed, so no sign-off run stands
+  for it. The partition of r22 stops at placement (runs/r22), the top has
+  not been built on it, and the checks that need a routed database (the
+  tree, route, ECO and final stages' isolation checks, flat timing, the
+  scan shift and four-state simulations on routed netlists, the
+  `VDD_SW`-off configuration) have not run on it. Every figure of a routed
+  database below is of the earlier RTL. `flow/pollux_rob/power_sources.toml`
+  was written for the die of 328.32 um height and is written again by the
+  top's grid stage (`make power-sources`).
+- The mended skip and re-base logic lengthens paths from the window
+  stage's pointer register: a synthesis netlist with ideal wires read 955
+  to 1,184 ps on them against 694 to 857 ps before, and the partition
+  placed on its earlier outline met setup only after placement repair
+  (global placement -46.2 ps, placement +9.0 ps). A rework that shortened
+  those paths on the synthesis netlist placed worse (-86.2 ps, TNS -63 ns
+  at global placement) and was withdrawn (commit `0bba553`).
+- The top's mutant check on the mended RTL passes its bar (26 of 30, 18 of
+  20 in control logic) with one survivor new since the mend
+  (`rob_context.sv` 142, `psn == head` stuck at 1), which has no better
+  test yet. The Murphi models judge an arrival before a skip of its own
+  context in the same cycle, while the design skips first and judges the
+  arrival again in the next cycle (doc/model_check.rst).
+- A write that a short core reset meets before the APB side withdraws its
+  request is carried out once more after the reset (a write of the
+  SOFT_RESET register among them); this is the access that the master
+  issued, and the APB proof allows it.
+- repair_timing's gate cloning checks only the net it drives, so it could
+  add a load to a marked net from partitions 4 to 7; the stage's
+  isolation check would then stop the flow, but the mark does not prevent
+  it.
+- The specification lets a flush free a context only once its descriptors
+  have left the arrival FIFO; no RTL term that waits for the FIFO before
+  such a free was found by reading, and no test aims at it.
 - The top's routing (runs/r20, r17): on the views of r19 the global route
   after the tree ends at 6,334 overflow and the two passes of the detailed
   route leave 22,240 markers; sign-off's checker finds 20,962 violations,
