@@ -187,10 +187,16 @@ partition. A context has a gap when its head slot is missing and another slot
 is held. Its gap age is cleared when the gap opens and whenever the head
 moves, and counts ticks up to 3. At 3 the gap has expired: the head moves in
 one step to the first held slot, the run from there is released, and GAP_SKIPS
-counts one. A gap therefore expires between 2 and 3 tick periods after it
-opened, plus at most 64 cycles of waiting for its state read (see the timer
-sweep in Where requests meet) and the pipeline's own few cycles, at most 80
-cycles in all.
+counts one. With the outputs ready, the first descriptor behind a gap
+therefore leaves on ``out_*`` between 2 and 3 tick periods after the
+``in_*`` transfer of the descriptor that opened the gap, plus at most 97
+cycles when its context is the only one due in its partition. Contexts of
+one partition that are due together are served one at a time, and each one
+served earlier adds up to 6 cycles and one cycle for each slot it releases.
+These bounds hold while the partition's releases are not held back at the
+merges. While they are held back, as when the egress is kept busy every
+cycle, a due context whose state must be read waits until the window stage
+has room again, so its gap can stay open for as long as that lasts.
 
 A context with an empty window counts idle ticks, cleared by every arrival.
 At 3 it is due, and it is freed at the first state read (see the timer sweep

@@ -569,6 +569,57 @@ which costs one cycle in each merge.
 The three spare cycles are available for a further trunk stage if placed
 timing needs one.
 
+Gap expiry
+~~~~~~~~~~
+
+The expiry bound of the interface specification (Gaps and idle contexts)
+counts from the edge of the ``in_*`` transfer of the descriptor that opens
+the gap to the edge at which the first descriptor behind it leaves on
+``out_*``, with the outputs ready. For a context that is the only one due in
+its partition, the longest path is an uncached context read under a
+continuous stream of lookups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - ingress, bus, ``ar_*`` pin flop, two lookup cycles, context and window,
+       up to the edge that sets the gap-open bit and clears the gap age
+     - 10
+   * - third counted tick
+     - at most 3 tick periods
+   * - due register and pick register of the timers
+     - 2
+   * - wait for a free first lookup stage, then the forced slot
+     - 64 + 1
+   * - context read through the second lookup cycle and the context stage
+     - 3
+   * - skip of the gap to the first held slot
+     - 1
+   * - bank read request and data registers, ``rl_*`` pin flop
+     - 3
+   * - release buffer, row grant, row output, row buffer, final grant and
+       egress registers, and the ``out_*`` transfer
+     - 7
+   * - a bank read that loses to arrivals twice
+     - 2
+   * - round robin in the row merge and the final merge
+     - 4
+   * - total beyond 3 tick periods
+     - 97
+
+A cached context is taken at the pick without the wait and the read, which
+gives 24 cycles. When several contexts of a partition are due, the engine
+serves them one at a time. Each costs the forced slot, the context read, the
+skip and the cycle that ends its run (6), and one cycle for each slot it
+releases. The forced state stays while any context is due on its timer, so
+the 64-cycle wait is paid once. A pick that needs a state read is dropped
+while the window stage is full, and the window stage stays full while its
+cut-through waits for release room, so none of this holds while the merges
+hold back the partition's releases.
+
 Sizes and margins
 -----------------
 

@@ -201,8 +201,9 @@ together on the RTL, 6 s of it in ``tables`` and 3.5 s in ``overrun``.
        128, in the same partitions in turn, 64 contexts are allocated, then 16
        connections send one arrival per cycle into the partition, and a further
        connection loses PSN 2 one tick into the burst. The rate must be 1.0
-       before any age tick, the gap skip must show on GAP_SKIPS within 2 to 3
-       tick periods plus 80 cycles (with 150 cycles allowed for the APB reads),
+       before any age tick, the gap skip must show on GAP_SKIPS between 2 tick
+       periods and 3 tick periods plus 230 cycles after PSN 3 enters (150 of
+       them for the APB reads),
        and 40 new connections must then find the contexts freed by age.
      - DR-5, DR-8, DR-11
    * - ``+test=backpressure``
