@@ -202,6 +202,17 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   add a load to a marked net from partitions 4 to 7; the stage's
   isolation check would then stop the flow, but the mark does not prevent
   it.
+- While the merges hold back a partition's releases (the egress busy
+  every cycle and the partition's row taking 3/8 of the traffic), its
+  window stage stays full and every due context that must read its state
+  is dropped from the pick, so a gap can stay open until the load stops
+  (2,113 cycles past three tick periods in partition 7 in a bench study
+  of 40 gaps). The specification states the expiry bound (97 cycles for a
+  lone due context, 6 more and one a slot for each served before it) only
+  while releases are not held back; an unconditional bound needs a change
+  to that pick. The bound of 97 cycles was measured at 96 with full load
+  into the gap's own partition, and 5 of those cycles are not itemised in
+  its derivation.
 - The specification lets a flush free a context only once its descriptors
   have left the arrival FIFO; no RTL term that waits for the FIFO before
   such a free was found by reading, and no test aims at it.
