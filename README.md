@@ -79,7 +79,7 @@ is an estimate.
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 (RTL of `64ca66f`, cases of `55e0f23`; the survivors are listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release | `signoff run --only mutants` (r08; top at `55e0f23`) |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 18 of 20 on the mended RTL (CI run on `285b74a`; survivors listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants` |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run) | runs/r10, r12, r13, r15, r17, r20, r21 |
@@ -96,9 +96,8 @@ Closed:
 - All twelve bench runs pass on the RTL at both levels. Each test now runs
   in a process of its own, which took the Verilator build of the bench from
   about 30 minutes to under 2, and the top's bench check from about 35
-  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 19 of 20 in
-  control logic, on the RTL with the clamp copies, after directed cases for
-  three survivors) and at the partition with the top's runs as an extra
+  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 18 of 20 in
+  control logic on the mended RTL) and at the partition with the top's runs as an extra
   bench (26 of 30, 18 of 20), and coverage passes.
 - The RTL is frozen again after the mends: the partition at commit
   `8923c4e`, the top at `5bf4ad8`. The plan derives the outline from the
@@ -141,8 +140,9 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passed with an empty home directory on a clean
-  checkout of `d289cd9` in about 12 minutes, within the 20-minute aim
-  (19.3 minutes at `0f9c7e6`).
+  checkout of `285b74a` in 29.5 minutes, beside a partition build at
+  eight threads (about 12 minutes alone at `d289cd9`, within the
+  20-minute aim).
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -277,12 +277,13 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   (1,721 of 8,798 registers' next states) and passed alone on the same
   database, passes inside the whole run of r16; the difference of r10 was
   not reproduced.
-- The top's mutant check passes its bar and leaves five survivors. The
-  egress's empty-flag term (`rob_egress.sv` 188) is argued equivalent at the
+- The top's mutant check passes its bar and leaves six survivors on the
+  mended RTL (CI run on `285b74a`): the new one is above, and five were
+  there before. The egress's empty-flag term (`rob_egress.sv` 188) is argued equivalent at the
   ports in the verification plan. Four have no better test yet: the bank
   read stage's guard (`rob_banks.sv` 124), which needs a rare coincidence of
   a flush, a lost bank conflict and a new connection, two that change only
-  when the release engine or a pending write acts (`rob_release.sv` 247,
+  when the release engine or a pending write acts (`rob_release.sv` 270,
   `rob_pending_writes.sv` 194), and the lookup's allocated-bit term
   (`rob_lookup.sv` 175), most likely redundant but not proved.
 - Both levels are far above their size estimates (runs/r01). `WINDOW` stays
