@@ -83,6 +83,8 @@ partition, mend, 95.04 um  global placement -46.2         -0.92                 
 partition, mend, 95.04 um  placement        +9.0          0                              52,099     r22
 partition, mend, 99.36 um  global placement -76.7         -46.89                         52,116     r22
 partition, mend, 99.36 um  placement        -13.5         -0.01                          53,058     r22
+partition, mend, 99.36 um  clock tree       -15.4         -0.03     -10.6                64,790     r22
+partition, mend, 99.36 um  global route     stopped                           1,443                 r22
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from

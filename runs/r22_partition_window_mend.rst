@@ -80,9 +80,44 @@ The placed partition on its new outline:
 
 .. image:: img/rob_partition_r22_5_place.png
 
+Clock tree and global route
+---------------------------
+
+The tree stage reads setup -15.4 ps (TNS -33.4 ps, the same port path)
+and hold -10.6 ps after its hold repair (TNS -0.28 ns, worst on
+``arrival_data[13]_reg``), at 64,790 instances and 59.9%.
+
+The global route stops::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report lists 1,378 tiles with 1,443 overflow (1,204
+horizontal, 239 vertical), all in the south half between x = 80 and
+140 um:
+
+============================ ========
+Zone (x, y in um)            Overflow
+============================ ========
+120 to 140, 0 to 20          406
+120 to 140, 20 to 40         284
+80 to 100, 0 to 20           252
+80 to 100, 20 to 40          225
+100 to 120, 40 to 60         149
+elsewhere in 80 to 140       127
+============================ ========
+
+That is the register file and the banks on either side of the channel
+between x = 102 and 121 um, into which placement pushed a tongue of
+logic down to the south edge (see the picture). The macros block M1 to
+M4, so a cell deep in that channel reaches anything east or west of it
+only through the channel's own horizontal tracks. Keeping logic out of
+the lower part of the macro channels, except for the cells that serve
+the macro pins there, is the next change to try; it was not run.
+
 Not run
 -------
 
 The partition has not been routed in detail, so its hold buffer stage,
 ECO, final stages, views and sign-off have not run on the mended RTL, and
-the top has not been built on it.
+the top has not been built on it. The tree and global route stages ran on
+the flow of ``8923c4e``, as did the placement.

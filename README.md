@@ -24,8 +24,10 @@ the nets from partitions 4 to 7 to their clamps and checks isolation up
 to the final database (`b7343c4`). The mended partition needs 196.56 x
 99.36 um to stay within 53% at placement (`b750162`). On that outline
 the partition of r22 (flow of `8923c4e`) is placed at
-52.3% with setup -13.5 ps at SS on one output port (runs/r22); it has not been routed, and the
-top has not been built on it.
+52.3% with setup -13.5 ps at SS on one output port, and its clock tree
+reads -15.4 ps and hold -10.6 ps, but its global route stops with 1,443
+overflow in the macro channels of its south half (runs/r22); it has not
+been routed, and the top has not been built on it.
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -173,7 +175,9 @@ Closed:
 Open (each miss has a row in `signoff/pending`, with its figure):
 
 - No layout of the present RTL has been routed, so no sign-off run stands
-  for it. The partition of r22 stops at placement (runs/r22), the top has
+  for it. The global route of the partition of r22 stops with 1,443
+  overflow where placement pushed logic deep into a macro channel of its
+  south half (runs/r22), the top has
   not been built on it, and the checks that need a routed database (the
   tree, route, ECO and final stages' isolation checks, flat timing, the
   scan shift and four-state simulations on routed netlists, the
