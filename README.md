@@ -141,10 +141,8 @@ Closed:
   past a clamp); the top's scan shift simulation fails (see Open). On r12
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
-- `.ci/run` (`make -j5 ci`) passed with an empty home directory on a clean
-  checkout of `285b74a` in 29.5 minutes, beside a partition build at
-  eight threads (about 12 minutes alone at `d289cd9`, within the
-  20-minute aim).
+- `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
+  checkout: 25.9 minutes on `ded1265` with the machine otherwise idle.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -206,6 +204,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   add a load to a marked net from partitions 4 to 7; the stage's
   isolation check would then stop the flow, but the mark does not prevent
   it.
+- `make -j5 ci` takes 25.9 minutes (`ded1265`) against the 20-minute aim
+  (about 12 minutes at `d289cd9`): the mutant check repeats the overrun
+  run, which now carries the gap-skip and burst-loss trials, for every
+  mutant (its check took 1,307 s beside a partition build on `285b74a`).
 - While the merges hold back a partition's releases (the egress busy
   every cycle and the partition's row taking 3/8 of the traffic), its
   window stage stays full and every due context that must read its state
