@@ -39,7 +39,11 @@ open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`, on the RTL of commit `e1dfc89`
+Figures are from the runs recorded in `runs/`. Those of r22 are on the
+present RTL (partition `8923c4e`, top `5bf4ad8`), built by the flow of
+`8923c4e` on the outline of 99.36 um; the bench, mutant and coverage
+figures of the mended RTL come from the CI runs on `285b74a` and `ded1265`.
+All others are on the RTL of commit `e1dfc89`
 unless a row names r13 (RTL of `64ca66f`). The routed partition of r09 comes
 from the flow of commit `f5ba24c` (its synthesis, floorplan and grid from that
 of `9ae9bfe`, r08) and was judged whole in r10; the earlier routed partition
@@ -175,7 +179,8 @@ Open (each miss has a row in `signoff/pending`, with its figure):
 - No layout of the present RTL has been routed, so no sign-off run stands
   for it. The global route of the partition of r22 stops with 1,443
   overflow where placement pushed logic deep into a macro channel of its
-  south half (runs/r22), the top has
+  south half (runs/r22; rows `rob_partition:routing` and
+  `pollux_rob:levels` in `signoff/pending`), the top has
   not been built on it, and the checks that need a routed database (the
   tree, route, ECO and final stages' isolation checks, flat timing, the
   scan shift and four-state simulations on routed netlists, the
