@@ -888,6 +888,32 @@ module pollux_rob_tb;
     if (latency_max > 20)
       fail($sformatf("in-order latency %0d cycles exceeds 20", latency_max));
     expect_counters(0, 0, 0, 0);
+    cached_contexts();
+  endtask
+
+  // Four new connections per partition take the four entries of its context cache. In each
+  // of them, psn 3 enters in the cycle that the cut-through of psn 1 moves the head, so it
+  // is one ahead of the new head and must wait for psn 2.
+  task automatic cached_contexts();
+    int members [PARTITIONS][4];
+    write_tick(16);
+    apb_poll(REG_STATUS, 32'hFF, 32'hFF, 40, "latency streams aged out");
+    write_tick(TICK_RESET);
+    for (int index = 0; index < 4; index++)
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        members[partition][index] = add_connection(partition, 40 + index, 0);
+        send_psn(members[partition][index], 0, EXPECT_RELEASE);
+      end
+    wait_drain(100, "four connections per partition");
+
+    for (int index = 0; index < 4; index++)
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        send_psn(members[partition][index], 1, EXPECT_RELEASE);
+        send_psn(members[partition][index], 3, EXPECT_RELEASE);
+        send_psn(members[partition][index], 2, EXPECT_RELEASE);
+      end
+    wait_drain(300, "store behind a cut-through");
+    expect_counters(0, 0, 0, 0);
   endtask
 
   task automatic test_random();
