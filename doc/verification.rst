@@ -149,8 +149,8 @@ to 9.
 Runs
 ----
 
-Each run is one entry of the bench's ``plusargs``. The twelve take about 23 s
-together on the RTL, 6 s of it in ``tables`` and 3.5 s in ``overrun``.
+Each run is one entry of the bench's ``plusargs``. The twelve take about 34 s
+together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,10 @@ together on the RTL, 6 s of it in ``tables`` and 3.5 s in ``overrun``.
      - A single in-order descriptor into each partition of an idle block, then
        24 back to back to one connection of each partition, which must all
        leave at the single descriptor's latency, then streams into every
-       partition at once. ``latency_max`` must be at most 20.
+       partition at once. ``latency_max`` must be at most 20. Then four new
+       connections per partition take the four entries of its context cache.
+       In each of them PSN 3 enters in the cycle that the cut-through of PSN 1
+       moves the head, and must wait for PSN 2.
      - DR-2
    * - ``+test=random`` ``+seed=1``
      - Bursts of one to four PSNs per connection over 168 connections (21 per
@@ -407,19 +410,60 @@ handle. Only a clamp that opens in exactly that cycle on a running partition
 would show the difference, and the power-up sequence opens the clamps only
 while the partitions are in reset.
 
-Of the top's draw, four survivors remain. The guard of the bank read stage (partition 7) lets a
-context be freed only in the cycle after a release read that lost a bank
-conflict, with the release engine back on the context in that cycle and no
-release credit. Random stops of the egress under a flush reached it only
-rarely in trials, and the ``tables`` run does not reach it. The ready clear of
-the release engine's fetch state (partition 2) costs only an extra visit of
-the engine to a fetched context, and the watch of one pending table write
-(partition 1) only keeps a drained entry searchable until the next lookup,
-which can hold one arrival for a cycle. The specification gives no cycle count
-that either would break. The check of the allocated bit on a table hit
-(partition 1) is most likely redundant, because a context is freed only with
-no lookup of its set in flight, and its invalidate overrides the table word
-until it has been written.
+The draw on the present RTL left six survivors. The last phase of the
+``latency`` run was added for one of them, the offset-one flag of cache
+entry 3 in partition 3 (``psn == head`` stuck at 1), and runs of the
+sign-off's mutated netlist fail on it. The full check has not been run on
+this bench. The flag is used when an arrival enters the window stage in the
+cycle that the head of its context moves by one. Stuck at 1, it makes PSN 3,
+entering behind the cut-through of PSN 1, look like the new head, so PSN 3
+cuts through ahead of PSN 2 and PSN 2 is returned as a duplicate.
+
+The other five have no test. The handle-return term of the egress's empty
+flag (partition 6) is equivalent at the ports, as described above. The four
+others are these.
+
+* The watch of pending-write entry 1 (partition 1), with its second-lookup
+  term stuck at 1, keeps that entry after it is drained until a lookup next
+  leaves the second lookup stage. The entry holds the word just written to the
+  table, so every search gives the same result, and the only change is one
+  free entry less. That can hold one arrival at issue for a cycle, in the
+  cycle that a freeze ends after the entry was drained during it, which the
+  specification allows for each install or invalidate.
+* The ready clear of the release engine's fetch state (partition 2) is lost
+  when state bit 0 is inverted in the compare with FETCH, so a fetch no longer
+  clears the ready bits of the cache entry and of the timers. The first slot
+  that the engine releases from the fetched context clears them again. They
+  stay set only for a context that was fetched while ready and left on its
+  only slot with the next context taken in the same cycle, because the
+  registered clear then names the next context. That context gets one more
+  visit of the engine, in which its head slot is empty. This moves later
+  releases by a few cycles at most, and the specification gives no cycle count
+  that it breaks.
+* The guard of the bank read stage (partition 7) matters only when the engine
+  is on a context in the cycle that the data of its last release read is
+  valid, with no read pending. The engine leaves a context one cycle after
+  its last read request at the earliest, while that read is still pending.
+  It can come back through the context's ready bit, which only a new store
+  sets and which then blocks the free, or through a pick of the context that
+  the scheduler made before the engine took the context through its ready
+  bit. The engine must take that pick two cycles after leaving, the read must
+  have lost exactly one bank conflict, and the release must then wait in the
+  egress queue for a credit or behind another context's release, since
+  otherwise its key is read before the free. Random egress stops under a
+  flush reached this only rarely in trials, and no run reaches it.
+* The allocated bit in the table hit (partition 1) is redundant. A table word
+  can name a context that is not allocated only between the free of that
+  context and the table write of its invalidate. A context is freed only with
+  no lookup of its set in flight, its invalidate enters the pending-write
+  buffer on the edge of the free, the buffer is not drained in a cycle that
+  issues a lookup, and a drained entry stays searchable for every lookup that
+  read the table before the drain. The entry therefore overrides the stale
+  word at the decision of every lookup that read it, and a later install to
+  the same set and way replaces the entry with a word whose tag does not match
+  either. No proof was made, because the argument spans the lookup, the
+  pending-write buffer, the table RAMs and the context state, and the
+  sign-off's own proof left the mutant undecided.
 
 Checks outside the bench
 ------------------------
