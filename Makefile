@@ -157,6 +157,37 @@ isolation-bad: $(ISOLATION_DATABASE)
 	  status=$$?; grep -E '^(iso_|isolation)' build/check_isolation/check.log; exit $$status
 	grep -q '^iso_sw_outputs: u_part4/rl_valid reaches isolation_bad_buffer ' build/check_isolation/check.log
 
+# a flush of partition 0 against descriptors waiting in its arrival FIFO, outside continuous integration
+PROBE_DIR := build/probe_flush
+PROBE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PROBE_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+PROBE_SOURCES := $(PROBE_RTL) $(wildcard rtl/macro_models/*.sv) tb/rob_tb_pkg.sv tests/cases/probe_flush_tb.sv
+
+$(PROBE_DIR)/probe_flush: $(PROBE_SOURCES)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the ASAP7 cell models can't be found"; exit 1; }
+	@mkdir -p $(PROBE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module probe_flush_tb \
+	  -Mdir $(PROBE_DIR)/obj -j $(CHECK_THREADS) -o probe_flush $(PROBE_SOURCES) $(PROBE_CELLS) \
+	  > $(PROBE_DIR)/build.log 2>&1 || { tail -20 $(PROBE_DIR)/build.log; exit 1; }
+	cp $(PROBE_DIR)/obj/probe_flush $@
+
+probe-flush: $(PROBE_DIR)/probe_flush
+	$< > $(PROBE_DIR)/probe_flush.log 2>&1; grep -E '^([0-9]+ trials|failing trials)' $(PROBE_DIR)/probe_flush.log; \
+	  grep -qx PASS $(PROBE_DIR)/probe_flush.log && echo PASS || { echo FAIL; exit 1; }
+
+# The checker must reject a damaged copy of its expectation in a trial that passes undamaged: the
+# first descriptor's length altered, then its handle dropped from the outstanding set.
+probe-flush-bad: $(PROBE_DIR)/probe_flush
+	$< +control > $(PROBE_DIR)/control.log 2>&1; grep -qx PASS $(PROBE_DIR)/control.log
+	$< +control +damage=1 > $(PROBE_DIR)/damage_length.log 2>&1; grep -qx FAIL $(PROBE_DIR)/damage_length.log
+	grep -q '^FAIL cycle [0-9]* trial 1: handle 1 left as ' $(PROBE_DIR)/damage_length.log
+	$< +control +damage=2 > $(PROBE_DIR)/damage_dropped.log 2>&1; grep -qx FAIL $(PROBE_DIR)/damage_dropped.log
+	grep -q '^FAIL cycle [0-9]* trial 1: released handle 1 (psn 0) is not outstanding' $(PROBE_DIR)/damage_dropped.log
+	@echo "probe-flush-bad: both damaged expectations rejected"
+
+.PHONY: probe-flush probe-flush-bad
+
 # protocol and pipeline models, outside continuous integration
 model:
 	$(MAKE) -C murphi
