@@ -224,9 +224,18 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   to that pick. The bound of 97 cycles was measured at 96 with full load
   into the gap's own partition, and 5 of those cycles are not itemised in
   its derivation.
-- The specification lets a flush free a context only once its descriptors
-  have left the arrival FIFO; no RTL term that waits for the FIFO before
-  such a free was found by reading, and no test aims at it.
+- A flush frees a context while descriptors of it still wait in the
+  partition's arrival FIFO, which the specification forbids (Where requests
+  meet, flush against traffic). The release engine's free term checks the
+  lookup of the context's set, the context and window stages, the banks and
+  the egress, but not the arrival FIFO. `make probe-flush` reproduces it: a
+  connection with an empty window has a copy of its last released PSN and
+  two new PSNs waiting in the FIFO behind a stall on `cr_ready`, the flush
+  frees its context, and the copy allocates a new context and is released a
+  second time (229 of 364 trials fail, all of them this way). When firmware
+  sets INGRESS_HOLD and waits for PATH_EMPTY before the flush, as the
+  specification asks, the FIFO had drained before the flush arrived in every
+  trial (`+firmware`, 164 trials).
 - The top's routing (runs/r20, r17): on the views of r19 the global route
   after the tree ends at 6,334 overflow and the two passes of the detailed
   route leave 22,240 markers; sign-off's checker finds 20,962 violations,
@@ -342,6 +351,7 @@ SymbiYosys (`sby`).
 | `make isolation-bad` | the isolation check on a copy of the placed top (`ISOLATION_DATABASE`) with a buffer ahead of a clamp gate, which must fail |
 | `make check-sw-off-case` | every output of partitions 4 to 7 held at its clamp in `func_sw_off`, on the synthesized top |
 | `make model` | the Murphi models of the reorder protocol and the partition pipeline |
+| `make probe-flush`, `make probe-flush-bad` | a flush against descriptors waiting in the arrival FIFO of partition 0 (fails on the present RTL, outside CI), and the probe's checker on a damaged copy of its expectation |
 
 Build results go to `build/`, which may be a link to a scratch disk. Each
 flow stage reruns when the content of its inputs changes.
