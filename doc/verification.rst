@@ -466,6 +466,13 @@ power intent (``make upf-bad``, every output of the switched domain reaches     
                                 partition as a black box: in ``func_sw_off``      constant on the CLAMP register alone
                                 every cell that an output of partitions 4 to 7
                                 reaches is held at 0
+``make probe-flush``            Verilator, RTL, a top of its own: partition 0 is ``make probe-flush-bad``, the first
+                                flushed while a connection with an empty window  descriptor's length altered, then its
+                                has a copy of a released PSN and two new PSNs    handle dropped, in the checker's copy of
+                                waiting in its arrival FIFO, at 91 offsets and   its expectation
+                                four FIFO positions; every handle leaves once,
+                                with its data and the fate of the context that
+                                is still allocated (fails on the present RTL)
 =============================== ================================================ ==========================================
 
 The APB proof steps once a ``pclk`` period. A core reset may begin and end
