@@ -76,14 +76,17 @@ release      one slot per cycle from the running context, one release output
 
 The tables are the two table ways of one set, the write buffer, the context
 cache, the RF (head and table way), the per-context bitmap and slots, and the
-gap and idle ages in flops. Due contexts are served by the timer logic. A cached
-one is served at once, and another one needs the RF read port in a cycle that
-the context stage leaves free. A repeat, or a PSN sent after a later one, is
-assumed to reach the lookup before its context is freed (rule 9). The model
-contains exactly these stalls:
+gap and idle ages in flops. Due contexts are served by the timer logic, one a
+cycle. A cached one with a gap has it skipped at the start of the cycle, before
+the window stage judges, as the release engine does. Another one needs the RF
+read port in a cycle that the context stage leaves free. A repeat, or a PSN
+sent after a later one, is assumed to reach the lookup before its context is
+freed (rule 9). The model contains exactly these stalls:
 
 * an arrival whose head slot is held waits in the window stage,
 * an arrival that skips a gap waits one cycle in the window stage,
+* an arrival whose context's gap is skipped in the same cycle waits one cycle
+  and is judged against the new head,
 * a handle return waits for the handle-return output,
 * an arrival loses the bank to a release that has already lost,
 * the context stage waits for a cache line or for a forced due read,
@@ -166,19 +169,21 @@ cycles instead. Covers in both models fail the run if a collision is never
 reached, for example the cut-through, the head-slot wait, a gap skipped by an
 arrival (and such a gap of PSNs already released), the bank rule, a hit in the
 write buffer, a write drained under a lookup, a full write buffer, a cache
-line written back, freeing by flush and by idle expiry, and the mask change.
+line written back, an arrival waiting behind a skip of its context, freeing by
+flush and by idle expiry, and the mask change.
 
 Results
 -------
 
-Runs on 4 threads, with the compile and generation steps excluded.
+Runs on one thread (``THREADS=1``), with the compile and generation steps
+excluded.
 
 ======================== =========== =============== ========
 Run                      States      Rules fired     Time (s)
 ======================== =========== =============== ========
-rob_protocol             12,927,169  66,110,930      193
-rob_pipeline (1 line)    3,449,512   25,166,576      165
-rob_pipeline (2 lines)   1,813,974   13,585,472      99
+rob_protocol             12,927,169  66,110,930      756
+rob_pipeline (1 line)    3,583,728   26,330,296      850
+rob_pipeline (2 lines)   1,849,219   13,823,342      472
 ======================== =========== =============== ========
 
 Each fix was disabled in turn. ``protocol_wrap`` and ``pipeline_drained``
@@ -316,10 +321,6 @@ Not checked
 * The sources never reorder a PSN by more than WINDOW/2. A PSN that arrives
   later still can find its gap already skipped by an arrival WINDOW past the
   head, or passed over by a re-base, and is then returned as a duplicate.
-* The pipeline model serves a due gap after the window stage of the same
-  cycle, so an arrival of that context is judged before the skip. The design
-  skips first and judges the arrival a cycle later against the new head. The
-  model does not check the design's order.
 * Credit loops deeper than one entry, the other six partitions and the
   round-robin pointers are left out. The merges pick any non-empty input.
 * Core reset, APB timing, the clock crossing, scan and the event counters are

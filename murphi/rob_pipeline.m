@@ -52,7 +52,8 @@ type
   context_flags: array[context_t] of boolean;
   event_t: enum { RUN_PAUSED, HEAD_SLOT_WAIT, CONTEXT_REBASED, DUPLICATE_RETURNED, CUT_THROUGH_RELEASED, BANK_YIELDED,
     HEAD_STORED_BEHIND, CACHE_LINE_WAIT, LINE_WRITTEN_BACK, HIT_IN_WRITE_BUFFER, WRITE_BUFFER_FULL, DRAIN_UNDER_LOOKUP,
-    DUE_READ, IDLE_FREED, FREEING_DEFERRED, GAP_SKIPPED, ARRIVAL_SKIPPED_GAP, RELEASED_GAP_SKIPPED };
+    DUE_READ, IDLE_FREED, FREEING_DEFERRED, GAP_SKIPPED, ARRIVAL_SKIPPED_GAP, RELEASED_GAP_SKIPPED,
+    ARRIVAL_BEHIND_SKIP };
 
   handle_record: record
     busy: boolean;
@@ -489,6 +490,7 @@ var
   rf_busy: boolean;
   forced: boolean;
   sampled_head: psn_t;
+  skipped: context_search_t;
   entry: table_entry;
   pin: context_flags;
   arrived: context_flags;
@@ -566,11 +568,28 @@ begin
   endif;
   engine_releases := engine_wants;
 
+  -- due gap of a cached context, skipped ahead of the window stage as in the release engine
+  skipped := CONTEXTS;
+  for z: context_t do
+    if skipped = CONTEXTS & due(z) & !empty_window(z) & line_of(z) != CACHE_ENTRIES then
+      skipped := z;
+    endif;
+  end;
+  if skipped != CONTEXTS then
+    seen[GAP_SKIPPED] := true;
+    skip_gap(line_of(skipped), skipped);
+    pin[skipped] := true;
+  endif;
+
   -- window stage
   window_moves := true;
   if !isundefined(window_stage.handle) then
     if window_stage.no_context then
       outcome := NO_CONTEXT;
+    elsif window_stage.context = skipped then
+      -- an arrival never meets a skip of its own context: it is judged again in the next cycle
+      seen[ARRIVAL_BEHIND_SKIP] := true;
+      outcome := WAIT;
     else
       x := window_stage.context;
       if HEAD_AFTER_PREVIOUS_CYCLE then
@@ -612,7 +631,9 @@ begin
 
     switch outcome
     case WAIT:
-      seen[HEAD_SLOT_WAIT] := true;
+      if !seen[ARRIVAL_BEHIND_SKIP] then
+        seen[HEAD_SLOT_WAIT] := true;
+      endif;
       window_moves := false;
     case SKIP:
       seen[ARRIVAL_SKIPPED_GAP] := true;
@@ -851,11 +872,12 @@ begin
     end;
   endif;
 
-  -- due contexts, served at once when cached and through the RF read port otherwise
+  -- other due contexts, one a cycle: an idle one is freed, and an uncached gap is read
+  -- through the RF read port. A cached gap that fell due in this cycle waits for the next.
   y := CONTEXTS;
-  if !rf_busy then
+  if !rf_busy & skipped = CONTEXTS then
     for z: context_t do
-      if y = CONTEXTS & due(z) then
+      if y = CONTEXTS & due(z) & (empty_window(z) | line_of(z) = CACHE_ENTRIES) then
         y := z;
       endif;
     end;
@@ -951,6 +973,7 @@ begin
   cover "idle context freed" seen[IDLE_FREED];
   cover "freeing deferred" seen[FREEING_DEFERRED];
   cover "gap skipped" seen[GAP_SKIPPED];
+  cover "arrival waits behind a skip of its context" seen[ARRIVAL_BEHIND_SKIP];
   cover "gap skipped by an arrival" seen[ARRIVAL_SKIPPED_GAP] | !EARLY_SKIP;
   cover "gap of released PSNs skipped by an arrival" seen[RELEASED_GAP_SKIPPED] | !EARLY_SKIP;
 end;

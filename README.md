@@ -198,9 +198,7 @@ Open (each miss has a row in `signoff/pending`, with its figure):
 - The top's mutant check on the mended RTL passes its bar (26 of 30, 18 of
   20 in control logic) with one survivor new since the mend
   (`rob_context.sv` 142, `psn == head` stuck at 1), which has no better
-  test yet. The Murphi models judge an arrival before a skip of its own
-  context in the same cycle, while the design skips first and judges the
-  arrival again in the next cycle (doc/model_check.rst).
+  test yet.
 - A write that a short core reset meets before the APB side withdraws its
   request is carried out once more after the reset (a write of the
   SOFT_RESET register among them); this is the access that the master
