@@ -361,17 +361,22 @@ Partition floorplan
 
 The seven macros line the south edge of the partition and the logic fills the
 band up to the pins on the north edge. The signal pins of these macros are all
-on their west edge (M4), so the macros are placed in mirrored pairs, the west one
-MY and the east one R0, and each pair's pins face a common channel between
-them.
+on their west edge (M4), with the read outputs in the lower part of it, so the
+macros are placed in mirrored pairs whose pins face a common channel between
+them, and every macro is flipped north to south, so that its read outputs lie
+next to the logic above the macro row. Unflipped (R0 and MY), the read-data
+mux of the four banks was placed at their outputs at the foot of one channel
+and the outputs of the other pair reached it across a bank, where M1 to M4 are
+blocked (runs/r22). The lower three quarters of each channel are a soft
+placement blockage (runs/r23).
 
 ======== ============================== ==========================
 Group    Macros                          Orientation
 ======== ============================== ==========================
-banks    bank 0 and bank 1               MY, R0
-banks    bank 2 and bank 3               MY, R0
-table    way 0 and way 1                 MY, R0
-RF       context RF                      pins toward the logic channel
+banks    bank 0 and bank 1               R180, MX
+banks    bank 2 and bank 3               R180, MX
+table    way 0 and way 1                 R180, MX
+RF       context RF                      MX, pins toward its channel
 ======== ============================== ==========================
 
 The macros block M1 to M4 only, so the logic reaches their pins from the

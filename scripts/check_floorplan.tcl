@@ -394,8 +394,8 @@ if {$level eq "rob_partition"} {
       if {[llength $pair] != 2} continue
       lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pair] west_inst east_inst
       set orientations [lsort [list [$west_inst getOrient] [$east_inst getOrient]]]
-      if {$orientations ne {MY R0}} {
-        fail macros "[$west_inst getName] [$west_inst getOrient] and [$east_inst getName] [$east_inst getOrient], a pair needs one R0 and one MY"
+      if {$orientations ni {{MY R0} {MX R180}}} {
+        fail macros "[$west_inst getName] [$west_inst getOrient] and [$east_inst getName] [$east_inst getOrient], a pair needs R0 and MY, or MX and R180"
       }
       if {[dict get $pin_side [$west_inst getName]] ne "east"} {
         fail macros "[$west_inst getName] ([$west_inst getOrient]) has its pins on the [dict get $pin_side [$west_inst getName]] side, away from [$east_inst getName]"

@@ -1,6 +1,6 @@
 # outline
 # The core outside the macros is sized for 53% utilisation by the placed cells
-# (7,510 um2 after scan, taps and repair). The width is set by the macro row,
+# (7,582 um2 after scan, taps and repair in runs/r22). The width is set by the macro row,
 # and the height is the 2.16 um step that comes nearest to 53% without passing
 # it. Both sides are whole multiples of 2.16 um, which keeps rows, sites and the
 # M4/M5 tracks on one grid when the copies are placed at the top.

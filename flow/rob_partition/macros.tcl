@@ -15,12 +15,18 @@ set table_ways [lsort -dictionary $table_ways]
 set banks [lsort -dictionary $banks]
 
 # groups along the south edge, west to east
-# Pins are on the west edge in R0. The first macro of a pair is mirrored (MY),
-# so that both pin edges face the channel between them. The RF stands alone,
-# with its channel to the west.
-set groups [list [list MY [lindex $table_ways 0] R0 [lindex $table_ways 1]] [list R0 $context_rf]]
+# Pins are on the west edge in R0, read outputs at the bottom. Every macro is
+# flipped north to south, so that its read outputs lie at the top of its pin
+# edge, next to the logic above the macro row. Unflipped, the read-data mux of the
+# four banks was placed at their outputs at the foot of one channel, and the
+# outputs of the banks in the other channel reached it straight across a bank,
+# where M1 to M4 are blocked (runs/r22: 1,084 of 1,443 overflow in its global route). The first
+# macro of a pair is also mirrored east to west (R180), so that both pin edges
+# face the channel between them. The RF stands alone, with its channel to the
+# west.
+set groups [list [list R180 [lindex $table_ways 0] MX [lindex $table_ways 1]] [list MX $context_rf]]
 foreach {even odd} $banks {
-  lappend groups [list MY $even R0 $odd]
+  lappend groups [list R180 $even MX $odd]
 }
 
 # spacing
@@ -41,7 +47,7 @@ foreach group $groups {
 }
 set back_gaps 0
 foreach group [lrange $groups 1 end] {
-  if {[lindex $group 0] eq "MY"} {
+  if {[lindex $group 0] eq "R180"} {
     incr back_gaps
   }
 }
@@ -56,7 +62,7 @@ if {$channel < 4 * $x_grid} {
 set macro_y [ord::dbu_to_microns [$core yMin]]
 set x $core_left
 foreach group $groups {
-  if {[lindex $group 0] eq "R0"} {
+  if {[lindex $group 0] eq "MX"} {
     set x [expr {$x + $channel}]
   } elseif {$x > $core_left} {
     set x [expr {$x + $back_gap}]
@@ -65,9 +71,38 @@ foreach group $groups {
     set x [expr {$core_left + ceil(($x - $core_left) / $x_grid - 1e-6) * $x_grid}]
     place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation -exact
     set x [expr {$x + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]}]
-    if {$orientation eq "MY"} {
+    if {$orientation eq "R180"} {
       set x [expr {$x + $channel}]
     }
   }
 }
 puts [format "macro channels %.3f um wide" $channel]
+
+# channel feet
+# Soft blockages keep global placement out of the lower three quarters of each
+# channel, which holds only the write, address and clock pins of the flipped
+# macros. With the lower 40% kept free, the logic left in the channels still
+# overflowed the global route at their mouths (176, all at y = 40 to 46 um);
+# legalisation may still put repair buffers into a channel.
+set channel_foot 0.75
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
+  lassign $left l_x0 l_x1 l_y0 l_y1
+  lassign $right r_x0 r_x1 r_y0 r_y1
+  if {$r_x0 - $l_x1 <= 3 * $halo_dbu} {
+    continue
+  }
+  set height [expr {min($l_y1 - $l_y0, $r_y1 - $r_y0)}]
+  set top [expr {min($l_y0, $r_y0) + int($channel_foot * $height)}]
+  set blockage [odb::dbBlockage_create $block [expr {$l_x1 + $halo_dbu}] [$core yMin] [expr {$r_x0 - $halo_dbu}] $top]
+  $blockage setSoft
+  puts [format "channel foot %.2f to %.2f um, up to %.2f um" [ord::dbu_to_microns [expr {$l_x1 + $halo_dbu}]] [ord::dbu_to_microns [expr {$r_x0 - $halo_dbu}]] [ord::dbu_to_microns $top]]
+}

@@ -8,7 +8,7 @@ OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: floorplan-bad
 
-# The copy has bank 0 turned from MY to R0, rl_valid moved to the south edge and every logic cell
+# The copy has bank 0 turned to the orientation of bank 1, rl_valid moved to the south edge and every logic cell
 # swapped to SLVT. The check must fail and name all three faults.
 floorplan-bad:
 	@mkdir -p $(WORK_DIR)
@@ -17,8 +17,8 @@ floorplan-bad:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(WORK_DIR)/check.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|n/a) |^check_floorplan' $(WORK_DIR)/check.log; \
 	  if [ $$status -eq 0 ]; then echo "floorplan-bad: the check passed a damaged database"; exit 1; fi
-	grep '^FAIL macros' $(WORK_DIR)/check.log | grep -qF 'g_bank\[0\].u_bank.u_macro R0 and' \
-	  || { echo "floorplan-bad: the R0 bank was not reported"; exit 1; }
+	grep '^FAIL macros' $(WORK_DIR)/check.log | grep -qF 'a pair needs' \
+	  || { echo "floorplan-bad: the turned bank was not reported"; exit 1; }
 	grep '^FAIL pin_sides' $(WORK_DIR)/check.log | grep -qF 'rl_valid on the south edge' \
 	  || { echo "floorplan-bad: the south pin was not reported"; exit 1; }
 	grep -q '^FAIL slvt_share' $(WORK_DIR)/check.log \

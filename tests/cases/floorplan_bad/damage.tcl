@@ -1,22 +1,24 @@
 read_db build/rob_partition/4_place_global.odb
 set block [ord::get_db_block]
 
-# first mirrored bank turned back to R0
+# bank 0 given the orientation of bank 1
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     lappend banks [$inst getName]
   }
 }
-set bank [$block findInst [lindex [lsort $banks] 0]]
+set banks [lsort -dictionary $banks]
+set bank [$block findInst [lindex $banks 0]]
+set partner [$block findInst [lindex $banks 1]]
 set status [$bank getPlacementStatus]
 set x [[$bank getBBox] xMin]
 set y [[$bank getBBox] yMin]
 $bank setPlacementStatus PLACED
-$bank setOrient R0
+$bank setOrient [$partner getOrient]
 $bank setLocation $x $y
 $bank setPlacementStatus $status
-puts "[$bank getName] turned R0 at [[$bank getBBox] xMin] [[$bank getBBox] yMin]"
+puts "[$bank getName] turned [$bank getOrient] at [[$bank getBBox] xMin] [[$bank getBBox] yMin]"
 
 # release valid moved from the north edge to the south edge
 set pin [lindex [[$block findBTerm rl_valid] getBPins] 0]

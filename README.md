@@ -26,8 +26,14 @@ to the final database (`b7343c4`). The mended partition needs 196.56 x
 the partition of r22 (flow of `8923c4e`) is placed at
 52.3% with setup -13.5 ps at SS on one output port, and its clock tree
 reads -15.4 ps and hold -10.6 ps, but its global route stops with 1,443
-overflow in the macro channels of its south half (runs/r22); it has not
-been routed, and the top has not been built on it.
+overflow in the macro channels of its south half (runs/r22). With every
+macro flipped north to south and the lower three quarters of each macro
+channel kept free of placement (runs/r23, flow of the commit that adds
+that record), the first global route ends without overflow, but the global
+route stage had not ended and setup read -148.9 ps on an output port after
+its repair. The partition has not been routed in detail, and the top
+built on views of r22's tree stage reached only the second pass of its
+detailed route (11,057 markers).
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -196,9 +202,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   those paths on the synthesis netlist placed worse (-86.2 ps, TNS -63 ns
   at global placement) and was withdrawn (commit `0bba553`).
 - The top's mutant check on the mended RTL passes its bar (26 of 30, 18 of
-  20 in control logic) with one survivor new since the mend
-  (`rob_context.sv` 142, `psn == head` stuck at 1), which has no better
-  test yet.
+  20 in control logic). The survivor new since the mend (`rob_context.sv`
+  142, `psn == head` stuck at 1) now fails the `latency` run in a run of the
+  sign-off's mutated netlist; the full mutant check has not been run on that
+  bench.
 - A write that a short core reset meets before the APB side withdraws its
   request is carried out once more after the reset (a write of the
   SOFT_RESET register among them); this is the access that the master
