@@ -45,7 +45,8 @@ open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r22 are on the
+Figures are from the runs recorded in `runs/`. Those of r23 come from the
+partition RTL of `8923c4e` with the flow of `5a01c9d` (trials at four threads). Those of r22 are on the
 present RTL (partition `8923c4e`, top `5bf4ad8`), built by the flow of
 `8923c4e` on the outline of 99.36 um; the bench, mutant and coverage
 figures of the mended RTL come from the CI runs on `285b74a` and `ded1265`.
