@@ -13,6 +13,7 @@ module rob_lookup
 
   // stage control
   input  logic                                       freeze,
+  input  logic                                       fetch_yield,
   input  logic                                       engine_active,
   input  logic                                       fetch_request,
   input  logic [CONTEXT_BITS-1:0]                    fetch_context,
@@ -115,7 +116,9 @@ module rob_lookup
   assign c1_moves = c1_valid && !freeze && !fetch_slot;
   assign c2_leaves = c2_valid && !freeze;
   assign fetch_accept = fetch_request && !freeze && (!c1_valid || fetch_slot);
-  assign fetch_drop = freeze && c2_valid && c2_fetch;
+  // a fetch waits here while the window stage is full, and leaves only when the
+  // window stage waits for the release engine that the fetch would hold
+  assign fetch_drop = fetch_yield && c2_valid && c2_fetch;
 
   // every lookup in flight keeps a free pending-write entry for its install
   assign reserved_entries = ENTRY_COUNT_BITS'(c1_valid) + ENTRY_COUNT_BITS'(c2_lookup)

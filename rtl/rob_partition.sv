@@ -76,6 +76,7 @@ module rob_partition
   logic                                       init_done;
   logic                                       arrival_empty;
   logic                                       freeze;
+  logic                                       fetch_yield;
   logic                                       engine_busy;
   logic                                       engine_active;
   logic                                       fetch_request;
@@ -234,6 +235,7 @@ module rob_partition
     .sweep_active(sweep_active),
     .sweep_set(sweep_set),
     .freeze(freeze),
+    .fetch_yield(fetch_yield),
     .engine_active(engine_active),
     .fetch_request(fetch_request),
     .fetch_context(fetch_context),
@@ -355,6 +357,7 @@ module rob_partition
     .forward_inside(forward_inside),
     .forward_inside_less(forward_inside_less),
     .freeze(freeze),
+    .fetch_yield(fetch_yield),
     .held_valid(held_valid),
     .held_entry(held_entry),
     .cache_head(cache_head),
@@ -468,7 +471,7 @@ module rob_partition
     .fetch_request(fetch_request),
     .fetch_context(fetch_context),
     .fetch_slot(fetch_slot),
-    .freeze(freeze),
+    .fetch_yield(fetch_yield),
     .fetch_accept(fetch_accept),
     .fetch_drop(fetch_drop),
     .fetch_done(fetch_done),

@@ -26,7 +26,7 @@ module rob_release
   output logic                                       fetch_request,
   output logic [CONTEXT_BITS-1:0]                    fetch_context,
   output logic                                       fetch_slot,
-  input  logic                                       freeze,
+  input  logic                                       fetch_yield,
   input  logic                                       fetch_accept,
   input  logic                                       fetch_drop,
   input  logic                                       fetch_done,
@@ -138,9 +138,11 @@ module rob_release
   assign busy = (state != IDLE);
   assign active = (state == ACTIVE);
 
-  // next context: a cached one with its head slot filled, or the scheduler's pick;
-  // an uncached pick is dropped while the window stage is full, since the fetch
-  // needs a context-stage slot and the stall may be waiting for a cached context
+  // next context: a cached one with its head slot filled, or the scheduler's pick.
+  // An uncached pick waits for a context-stage slot while the window stage is full
+  // with its oldest arrival waiting for room downstream, and is forced in after 64
+  // cycles; it is dropped only while that arrival waits for this engine (fetch_yield),
+  // since the fetch would then stall the engine that the window stage waits for
   assign ready_entries = (cache_ready | skip_request) & cache_valid & ~(active ? service_entry : '0);
   assign ready_choice = first_entry(ready_entries);
 
@@ -153,8 +155,8 @@ module rob_release
   assign forced = wait_cycles[WAIT_BITS-1];
   assign take_pick = (state == IDLE) && pick_valid && (forced || ready_entries == '0);
   assign fetch_context = pick_context;
-  assign fetch_request = take_pick && (pick_entry == '0) && allocated[pick_context] && !freeze;
-  assign drop_pick = take_pick && (pick_entry == '0) && (!allocated[pick_context] || freeze);
+  assign fetch_request = take_pick && (pick_entry == '0) && allocated[pick_context] && !fetch_yield;
+  assign drop_pick = take_pick && (pick_entry == '0) && (!allocated[pick_context] || fetch_yield);
   assign pick_taken = take_pick && ((pick_entry != '0) || fetch_accept || drop_pick);
 
   // the victim of a context-stage fill avoids the wanted entry where it can,

@@ -18,6 +18,7 @@ module rob_window
   input  logic                                   forward_inside,
   input  logic                                   forward_inside_less,
   output logic                                   freeze,
+  output logic                                   fetch_yield,
   output logic [1:0]                             held_valid,
   output logic [1:0][CACHE_ENTRIES-1:0]          held_entry,
 
@@ -108,6 +109,7 @@ module rob_window
   logic                                  give_back;
   logic                                  hold;
   logic                                  consume;
+  logic                                  engine_wait;
 
   // two-entry hold buffer, so that a late hold never reaches the earlier stages
   assign current_valid = held_valid[pointer];
@@ -288,6 +290,21 @@ module rob_window
   assign hold = write_blocked || stale || current_skipped || wait_head || wait_gap
                 || (cut_through && !release_room) || (give_back && !return_room);
   assign consume = current_valid && !hold;
+
+  // full, with the oldest arrival waiting for the release engine (a run to leave or
+  // a gap to be skipped), so that a fetch must not hold the engine; any other hold
+  // ends without the engine. The wait is registered, so that the judgement does not
+  // reach the fetch path; a cycle late is harmless, since a fetch moves on only
+  // while the stage is not full, and a late yield only drops a fetch to be retried.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      engine_wait <= 1'b0;
+    end else begin
+      engine_wait <= current_valid && (wait_head || wait_gap);
+    end
+  end
+
+  assign fetch_yield = freeze && engine_wait;
 
   // effects on the context, gated by the early terms of the hold only
   assign effects = current_valid && !write_blocked && !stale && !current_skipped;
