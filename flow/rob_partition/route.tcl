@@ -1,3 +1,7 @@
+# threads
+# Placement runs on four threads beside other work, and the tree, the routing and the ECO on eight.
+set_thread_count 8
+
 # clock tree
 # A BUFx12 tree with its wires on M5 keeps the insertion delay near 300 ps.
 set clock_root_buffer BUFx24_ASAP7_75t_L
