@@ -193,10 +193,14 @@ therefore leaves on ``out_*`` between 2 and 3 tick periods after the
 cycles when its context is the only one due in its partition. Contexts of
 one partition that are due together are served one at a time, and each one
 served earlier adds up to 6 cycles and one cycle for each slot it releases.
-These bounds hold while the partition's releases are not held back at the
-merges. While they are held back, as when the egress is kept busy every
-cycle, a due context whose state must be read waits until the window stage
-has room again, so its gap can stay open for as long as that lasts.
+While the outputs hold the partition's releases back, its window stage can
+be full, and a due context that is not in the context cache reads its state
+only in cycles in which the window stage has room. The gap is then skipped
+later by the cycles in which the window stage stayed full while the read
+waited, and its first descriptor leaves once the descriptors queued ahead of
+it at the merges have left. The window stage has room again in the cycle
+after its oldest arrival leaves, which takes one release or handle return of
+the partition at the merges.
 
 A context with an empty window counts idle ticks, cleared by every arrival.
 At 3 it is due, and it is freed at the first state read (see the timer sweep
@@ -315,7 +319,11 @@ invalidate against lookup                  a lookup that read the entry before t
 timer sweep against arrivals               a context due for gap expiry or freeing reads its
                                            state in a cycle without an arrival or with a cache
                                            hit; after 64 cycles of waiting it takes the next
-                                           cycle and the arrival waits one cycle
+                                           cycle in which the window stage has room, and the
+                                           arrival waits one cycle. While the window stage is
+                                           full and its oldest arrival waits for the release
+                                           engine, the read is given up and the context is
+                                           picked again at its next turn
 freeing against an arrival in flight       a context is not freed while a lookup of its table
                                            set or a descriptor of it is in flight (see Gaps
                                            and idle contexts). It stays due and is freed at a

@@ -313,6 +313,12 @@ Not checked
   due read needs more active contexts than cache lines plus the due one, which
   multiplies the states. ``murphi_gap_without_arrivals.txt`` gives the case
   for the testbench.
+* The window stage holds one arrival and the outputs never hold releases
+  back, so the stage is never full behind a waiting arrival. The due read's
+  wait for room in the window stage, and its yield while the waiting arrival
+  needs the release engine (timer sweep against arrivals, in the interface
+  specification), are not modelled. The testbench's ``stall_expiry`` run
+  drives that case.
 * The no-context outcome is reached only in the protocol model, where each
   partition has one context. In the pipeline model two connections never
   exhaust two contexts and two ways.
