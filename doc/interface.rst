@@ -193,14 +193,17 @@ therefore leaves on ``out_*`` between 2 and 3 tick periods after the
 cycles when its context is the only one due in its partition. Contexts of
 one partition that are due together are served one at a time, and each one
 served earlier adds up to 6 cycles and one cycle for each slot it releases.
-While the outputs hold the partition's releases back, its window stage can
-be full, and a due context that is not in the context cache reads its state
-only in cycles in which the window stage has room. The gap is then skipped
-later by the cycles in which the window stage stayed full while the read
-waited, and its first descriptor leaves once the descriptors queued ahead of
-it at the merges have left. The window stage has room again in the cycle
-after its oldest arrival leaves, which takes one release or handle return of
-the partition at the merges.
+While the outputs hold the partition's releases back, every step of that
+path waits longer. The descriptor that opens the gap waits behind the
+partition's earlier arrivals before it is judged, and the gap's age counts
+from that judgement. The state read of a due context outside the context
+cache waits for cycles in which the window stage has room, and the release
+waits for a release credit and for the descriptors queued ahead of it at the
+merges. The window stage has room again in the cycle after its oldest
+arrival leaves, which takes one release or handle return of the partition at
+the merges. The gap is therefore skipped, and its first descriptor leaves,
+while the partition's other descriptors keep leaving. No bound in cycles is
+given for that case.
 
 A context with an empty window counts idle ticks, cleared by every arrival.
 At 3 it is due, and it is freed at the first state read (see the timer sweep
