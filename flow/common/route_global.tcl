@@ -9,8 +9,31 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 
 # global route
+# A level may leave the detailed router a few overflowed tiles (route_overflow_limit). The router
+# writes its congestion report only when overflow is left, so a missing report means none.
+set congestion_report $report_dir/7_route_global.congestion.rpt
+file delete -force $congestion_report
+if {[info exists route_overflow_limit]} {
+  set route_congestion {-allow_congestion}
+} else {
+  set route_congestion {}
+}
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_route_global.congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report {*}$route_congestion
+if {[info exists route_overflow_limit]} {
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+      incr overflow $count
+    }
+    close $report
+  }
+  puts "global route: $overflow overflow, limit $route_overflow_limit"
+  if {$overflow > $route_overflow_limit} {
+    error "global route ends with $overflow overflow, above the limit of $route_overflow_limit"
+  }
+}
 estimate_parasitics -global_routing
 
 # repair on routed estimates
@@ -30,7 +53,7 @@ if {$route_repair_design} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/7_route_global.congestion_design.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/7_route_global.congestion_design.rpt {*}$route_congestion
   estimate_parasitics -global_routing
 }
 if {$route_repair} {
@@ -38,7 +61,7 @@ if {$route_repair} {
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/7_route_global.congestion_timing.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/7_route_global.congestion_timing.rpt {*}$route_congestion
 }
 
 # antennas

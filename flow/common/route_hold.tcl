@@ -98,7 +98,11 @@ proc route_edits {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -end_incremental
+  if {[info exists route_overflow_limit]} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
   foreach name $inserted {
     set box [[$block findInst $name] getBBox]
     puts [format "hold buffers: %s at (%.3f, %.3f)" $name [expr {double([$box xMin]) / $dbu}] \

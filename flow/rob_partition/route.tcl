@@ -11,6 +11,12 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 10
 set clock_cluster_diameter 30
 
+# global route
+# The detailed router clears a few dozen overflowed tiles in its first passes. With the
+# mended window RTL the global route ended at 42 after its 100 rounds, all on the east
+# register block and the channel mouths (runs/r24).
+set route_overflow_limit 100
+
 # repair after the tree
 # The hold margin covers what hold loses between the global route's estimates
 # and the extracted route. With 10 ps, the routed partition of r09 still missed
