@@ -39,8 +39,9 @@ set route_repair_design 1
 set eco_swaps 0
 
 # threads
-# Placement runs on four threads beside other work, and the tree, the routing and the ECO on eight.
-set_thread_count 8
+# Placement runs on four threads beside other work, and the tree, the routing and the ECO on seven,
+# so that they share the machine with the partition's stages on eight.
+set_thread_count 7
 
 # hold repair
 # The tree builder puts the 177 clock gates on a macro tree of their own, with the partitions, and
