@@ -137,6 +137,11 @@ order check. Seed 1 marks none and seed 2 marks two.
 ``+trace`` prints every transfer. ``+test=case +case=FILE`` runs a single case
 file.
 
+``+stall_expiry`` is taken by the backpressure run only, which then ends with
+the stall phase described under Runs. ``+test=stall_expiry`` runs that phase
+alone, on a block fresh from reset. The phase rides on an existing run because
+the sign-off bench takes at most twelve runs.
+
 ``+masked`` is taken by the workload run only, for the power analysis with
 ``VDD_SW`` off, and no entry of ``plusargs`` uses it. The run then powers
 partitions 4 to 7 down with the sequence of the interface specification
@@ -209,7 +214,7 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        them for the APB reads),
        and 40 new connections must then find the contexts freed by age.
      - DR-5, DR-8, DR-11
-   * - ``+test=backpressure``
+   * - ``+test=backpressure`` ``+stall_expiry``
      - In-order streams held by ``out_ready`` (40 descriptors to one connection
        for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
        send PSN 0 after 1 to 15, so that they are stored and wait beyond the
@@ -221,8 +226,19 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        PSN 0 to 3 start one cycle apart and end on a gap at PSN 4, so that the
        engine moves to the next context on a run's last slot, and every gap must
        still expire. Then 40 returns held by ``cr_ready``, and both ports
-       toggling over mixed traffic.
-     - DR-1, case 1
+       toggling over mixed traffic. Last, once every context is free, 48
+       connections (six in each partition) send in order from PSN 0, one
+       descriptor a cycle for 2,432 cycles at TICK_PERIOD 67, while
+       ``out_ready`` is high on 90% of cycles. At cycles 268, 485, 627, 1,015,
+       1,308 and 1,471 a new connection in partition 3, 6, 5, 1, 4 and 6 sends
+       PSN 1 alone, which makes it the only due context of its partition. Each
+       PSN 1 must leave no earlier than two tick periods after it entered. From
+       three tick periods and 97 cycles after it entered, plus
+       ``STALL_ALLOWANCE``, at most 88 other descriptors may leave before it,
+       which is what the eight release buffers (8 each), the three row output
+       registers and row buffers (1 + 7 each) and the egress register hold
+       besides it. GAP_SKIPS must rise by six.
+     - DR-1, case 1, gap expiry under backpressure
    * - ``+test=resets``
      - Core reset in mid-traffic with an APB read in flight and a descriptor
        offered during it: the read completes with the old or the reset
@@ -315,20 +331,24 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
 Printed figures
 ---------------
 
-================== ========================================================================
-Figure             Meaning
-================== ========================================================================
-ingress_rate       accepted descriptors per cycle over rounds 2 to 9 of the workload
-window_start_ns    start of that window, for the power analysis
-window_end_ns      end of that window
-cycles             cycles of the workload run
-latency_max        largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
-burst_rate         arrivals per cycle into one partition before the first age tick, lowest of three
-burst_rate_overall arrivals per cycle over a whole burst, reads for due contexts included
-gap_expiry_cycles  cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest
-random_*           descriptors, lost PSNs, repeats, descriptors of either fate and gap
-                   skips of a random run
-================== ========================================================================
+====================== ==================================================================================
+Figure                 Meaning
+====================== ==================================================================================
+ingress_rate           accepted descriptors per cycle over rounds 2 to 9 of the workload
+window_start_ns        start of that window, for the power analysis
+window_end_ns          end of that window
+cycles                 cycles of the workload run
+latency_max            largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
+burst_rate             arrivals per cycle into one partition before the first age tick, lowest of three
+burst_rate_overall     arrivals per cycle over a whole burst, reads for due contexts included
+gap_expiry_cycles      cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest
+stall_expiry_cycles    edges from the ``in_*`` to the ``out_*`` transfer of a lone PSN 1 in the stall
+                       phase, less three tick periods, longest of six
+stall_expiry_allowance smallest ``STALL_ALLOWANCE`` that the six lone gaps of the stall phase
+                       would pass with
+random_*               descriptors, lost PSNs, repeats, descriptors of either fate and gap
+                       skips of a random run
+====================== ==================================================================================
 
 Not covered
 -----------

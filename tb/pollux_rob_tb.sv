@@ -2278,6 +2278,133 @@ module pollux_rob_tb;
     expect_returns_add_up();
   endtask
 
+  // Gap expiry behind a stalling egress. 48 connections, six in each partition, send in order
+  // from PSN 0, one descriptor a cycle, while out_ready is high on 90% of cycles, so the
+  // merges hold back the partitions' releases for most of the load. At six set cycles a new
+  // connection sends PSN 1 alone, a lone due gap in its partition. Its PSN 1 must leave by
+  // the bound for a lone due context, or behind no more other transfers after that bound
+  // than the merges can hold ahead of it.
+  localparam int STALL_TICK = 67;
+  localparam int STALL_LOAD = 2432;
+  localparam int STALL_GAPS = 6;
+  localparam int STALL_EXPIRY_CYCLES = 97;
+  localparam int STALL_ALLOWANCE = 0;
+  // held besides it (Pollux-ROB plan, Flow control): release buffers 8 x 8, rows 3 x (1 + 7), egress 1
+  localparam int STALL_QUEUED = 8 * 8 + 3 * (1 + 7) + 1 - 1;
+  localparam int STALL_GAP_CYCLE [STALL_GAPS] = '{268, 485, 627, 1015, 1308, 1471};
+  localparam int STALL_GAP_PARTITION [STALL_GAPS] = '{3, 6, 5, 1, 4, 6};
+
+  // out_* transfers of other handles at edges after start and before finish
+  function automatic int transfers_between(input int skip, input longint start,
+                                           input longint finish);
+    int count;
+    count = 0;
+    for (int handle = 1; handle < next_handle; handle++)
+      if (handle != skip && sent_state[handle] == STATE_DONE && exit_released[handle]
+          && exit_cycle[handle] + 1 > start && exit_cycle[handle] + 1 < finish)
+        count++;
+    return count;
+  endfunction
+
+  // cycles past the bound from which at most the queued transfers precede the exit
+  function automatic int allowance_needed(input int skip, input longint bound,
+                                          input longint finish);
+    longint limit;
+    if (finish <= bound)
+      return 0;
+    limit = finish;
+    while (limit > bound && transfers_between(skip, limit - 1, finish) <= STALL_QUEUED)
+      limit--;
+    return int'(limit - bound);
+  endfunction
+
+  task automatic test_stall_expiry(input int duplicates, input int overruns,
+                                   input int no_context, input int gap_skips);
+    int first;
+    int connection;
+    int psn;
+    int gap;
+    int gap_connection [STALL_GAPS];
+    int gap_handle [STALL_GAPS];
+    longint origin;
+    longint entered;
+    longint left;
+    longint bound;
+    int late;
+    int others;
+    int needed;
+    int late_longest;
+    int needed_largest;
+    string text;
+
+    write_tick(STALL_TICK);
+    first = connection_count;
+    for (int index = 0; index < 6 * PARTITIONS; index++)
+      void'(add_connection(index % PARTITIONS, 36 + index / PARTITIONS, 0));
+    for (int index = 0; index < STALL_GAPS; index++)
+      gap_connection[index] = add_connection(STALL_GAP_PARTITION[index], 50 + index, 0);
+    out_percent = 90;
+    set_ready(READY_RANDOM, READY_HIGH, 0);
+
+    // load, with each lone gap in the slot of its cycle
+    origin = cycle + 1;
+    connection = 0;
+    gap = 0;
+    while (cycle + 1 - origin < STALL_LOAD) begin
+      if (gap < STALL_GAPS && cycle + 1 - origin >= STALL_GAP_CYCLE[gap]) begin
+        gap_handle[gap] = next_handle;
+        offer(new_descriptor(gap_connection[gap], 1), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+        gap++;
+      end else begin
+        psn = next_psn[first + connection];
+        next_psn[first + connection] = psn + 1;
+        offer(new_descriptor(first + connection, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
+        connection = (connection + 1) % (6 * PARTITIONS);
+      end
+    end
+    set_ready(READY_HIGH, READY_HIGH, 0);
+    wait_drain(3 * (3 * STALL_TICK + DUE_WAIT_CYCLES) + 2000, "stall expiry");
+
+    // edges of the in_* and out_* transfers, counted from the first of the load
+    late_longest = 0;
+    needed_largest = 0;
+    for (int index = 0; index < gap; index++) begin
+      if (sent_state[gap_handle[index]] != STATE_DONE) begin
+        fail($sformatf("lone gap %0d: psn 1 (handle %0d) never left", index, gap_handle[index]));
+        continue;
+      end
+      entered = sent_cycle[gap_handle[index]];
+      left = exit_cycle[gap_handle[index]] + 1;
+      bound = entered + 3 * STALL_TICK + STALL_EXPIRY_CYCLES;
+      late = int'(left - entered) - 3 * STALL_TICK;
+      others = transfers_between(gap_handle[index], bound, left);
+      needed = allowance_needed(gap_handle[index], bound, left);
+      text = $sformatf("lone gap %0d, partition %0d: c_in %0d, c_out %0d,", index,
+                       STALL_GAP_PARTITION[index], entered - origin, left - origin);
+      note($sformatf("%s %0d cycles past 3 tick periods, %0d other transfers past the bound, %s %0d",
+                     text, late, others, "allowance needed", needed));
+      if (late > late_longest)
+        late_longest = late;
+      if (needed > needed_largest)
+        needed_largest = needed;
+      if (left - entered < 2 * STALL_TICK)
+        fail($sformatf("lone gap %0d, partition %0d: psn 1 left %0d cycles after it entered, %s",
+                       index, STALL_GAP_PARTITION[index], left - entered,
+                       "before two tick periods"));
+      others = transfers_between(gap_handle[index], bound + STALL_ALLOWANCE, left);
+      if (others > STALL_QUEUED)
+        fail($sformatf("lone gap %0d, partition %0d: psn 1 left %0d cycles after it entered, %s",
+                       index, STALL_GAP_PARTITION[index], left - entered,
+                       $sformatf("behind %0d other transfers after cycle %0d, at most %0d", others,
+                                 bound + STALL_ALLOWANCE - entered, STALL_QUEUED)));
+    end
+    if (gap != STALL_GAPS)
+      fail($sformatf("%0d of %0d lone gaps sent", gap, STALL_GAPS));
+    $display("FIGURE stall_expiry_cycles %0d", late_longest);
+    $display("FIGURE stall_expiry_allowance %0d", needed_largest);
+    expect_counters(duplicates, overruns, no_context, gap_skips + STALL_GAPS);
+  endtask
+
   // main sequence
 
   initial begin
@@ -2401,9 +2528,23 @@ module pollux_rob_tb;
   end
 
   initial begin : backpressure_process
+    logic [31:0] duplicates;
+    logic [31:0] overruns;
+    logic [31:0] no_context;
+    logic [31:0] gap_skips;
     @(test_start);
     if (test_name == "backpressure") begin
       run_case("tests/cases/backpressure.hex");
+      if ($test$plusargs("stall_expiry")) begin
+        set_ready(READY_HIGH, READY_HIGH, 0);
+        wait_drain(2000, "backpressure cases");
+        empty_partitions("before the stall expiry");
+        apb_read(REG_DUPLICATES, duplicates);
+        apb_read(REG_OVERRUNS, overruns);
+        apb_read(REG_NO_CONTEXT, no_context);
+        apb_read(REG_GAP_SKIPS, gap_skips);
+        test_stall_expiry(duplicates, overruns, no_context, gap_skips);
+      end
       test_done = 1'b1;
     end
   end
@@ -2457,6 +2598,15 @@ module pollux_rob_tb;
     end
   end
 
+  initial begin : stall_expiry_process
+    @(test_start);
+    if (test_name == "stall_expiry") begin
+      // every counter is 0 after the reset
+      test_stall_expiry(0, 0, 0, 0);
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : case_process
     @(test_start);
     if (test_name == "case") begin
@@ -2470,7 +2620,7 @@ module pollux_rob_tb;
   initial begin : unknown_test_process
     @(test_start);
     if (!(test_name inside {"workload", "latency", "random", "burst", "backpressure", "resets", "power",
-                            "tables", "overrun", "murphi", "apb", "case"})) begin
+                            "tables", "overrun", "murphi", "apb", "stall_expiry", "case"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
