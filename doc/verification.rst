@@ -232,12 +232,11 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        ``out_ready`` is high on 90% of cycles. At cycles 268, 485, 627, 1,015,
        1,308 and 1,471 a new connection in partition 3, 6, 5, 1, 4 and 6 sends
        PSN 1 alone, which makes it the only due context of its partition. Each
-       PSN 1 must leave no earlier than two tick periods after it entered. From
-       three tick periods and 97 cycles after it entered, plus
-       ``STALL_ALLOWANCE``, at most 88 other descriptors may leave before it,
-       which is what the eight release buffers (8 each), the three row output
-       registers and row buffers (1 + 7 each) and the egress register hold
-       besides it. GAP_SKIPS must rise by six.
+       PSN 1 must leave no earlier than two tick periods after it entered and
+       before the load stops, and at least one other descriptor of its
+       partition must leave after it during the load. No cycle bound is
+       checked, because the interface specification gives none while the
+       outputs hold releases back. GAP_SKIPS must rise by six.
      - DR-1, case 1, gap expiry under backpressure
    * - ``+test=resets``
      - Core reset in mid-traffic with an APB read in flight and a descriptor
@@ -331,24 +330,22 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
 Printed figures
 ---------------
 
-====================== ==================================================================================
-Figure                 Meaning
-====================== ==================================================================================
-ingress_rate           accepted descriptors per cycle over rounds 2 to 9 of the workload
-window_start_ns        start of that window, for the power analysis
-window_end_ns          end of that window
-cycles                 cycles of the workload run
-latency_max            largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
-burst_rate             arrivals per cycle into one partition before the first age tick, lowest of three
-burst_rate_overall     arrivals per cycle over a whole burst, reads for due contexts included
-gap_expiry_cycles      cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest
-stall_expiry_cycles    edges from the ``in_*`` to the ``out_*`` transfer of a lone PSN 1 in the stall
-                       phase, less three tick periods, longest of six
-stall_expiry_allowance smallest ``STALL_ALLOWANCE`` that the six lone gaps of the stall phase
-                       would pass with
-random_*               descriptors, lost PSNs, repeats, descriptors of either fate and gap
-                       skips of a random run
-====================== ==================================================================================
+=================== =====================================================================================
+Figure              Meaning
+=================== =====================================================================================
+ingress_rate        accepted descriptors per cycle over rounds 2 to 9 of the workload
+window_start_ns     start of that window, for the power analysis
+window_end_ns       end of that window
+cycles              cycles of the workload run
+latency_max         largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
+burst_rate          arrivals per cycle into one partition before the first age tick, lowest of three
+burst_rate_overall  arrivals per cycle over a whole burst, reads for due contexts included
+gap_expiry_cycles   cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest
+stall_expiry_cycles edges from the ``in_*`` to the ``out_*`` transfer of a lone PSN 1 in the stall
+                    phase, less three tick periods, longest of six
+random_*            descriptors, lost PSNs, repeats, descriptors of either fate and gap
+                    skips of a random run
+=================== =====================================================================================
 
 Not covered
 -----------

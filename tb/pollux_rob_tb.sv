@@ -2281,41 +2281,25 @@ module pollux_rob_tb;
   // Gap expiry behind a stalling egress. 48 connections, six in each partition, send in order
   // from PSN 0, one descriptor a cycle, while out_ready is high on 90% of cycles, so the
   // merges hold back the partitions' releases for most of the load. At six set cycles a new
-  // connection sends PSN 1 alone, a lone due gap in its partition. Its PSN 1 must leave by
-  // the bound for a lone due context, or behind no more other transfers after that bound
-  // than the merges can hold ahead of it.
+  // connection sends PSN 1 alone, a lone due gap in its partition. Its PSN 1 must leave
+  // before the load stops, and other descriptors of its partition must still leave after it.
   localparam int STALL_TICK = 67;
   localparam int STALL_LOAD = 2432;
   localparam int STALL_GAPS = 6;
-  localparam int STALL_EXPIRY_CYCLES = 97;
-  localparam int STALL_ALLOWANCE = 0;
-  // held besides it (Pollux-ROB plan, Flow control): release buffers 8 x 8, rows 3 x (1 + 7), egress 1
-  localparam int STALL_QUEUED = 8 * 8 + 3 * (1 + 7) + 1 - 1;
   localparam int STALL_GAP_CYCLE [STALL_GAPS] = '{268, 485, 627, 1015, 1308, 1471};
   localparam int STALL_GAP_PARTITION [STALL_GAPS] = '{3, 6, 5, 1, 4, 6};
 
-  // out_* transfers of other handles at edges after start and before finish
-  function automatic int transfers_between(input int skip, input longint start,
-                                           input longint finish);
+  // out_* transfers of a partition's other handles at edges after start and before finish
+  function automatic int partition_transfers(input int skip, input int partition,
+                                             input longint start, input longint finish);
     int count;
     count = 0;
     for (int handle = 1; handle < next_handle; handle++)
       if (handle != skip && sent_state[handle] == STATE_DONE && exit_released[handle]
+          && partition_now(sent_connection[handle]) == partition
           && exit_cycle[handle] + 1 > start && exit_cycle[handle] + 1 < finish)
         count++;
     return count;
-  endfunction
-
-  // cycles past the bound from which at most the queued transfers precede the exit
-  function automatic int allowance_needed(input int skip, input longint bound,
-                                          input longint finish);
-    longint limit;
-    if (finish <= bound)
-      return 0;
-    limit = finish;
-    while (limit > bound && transfers_between(skip, limit - 1, finish) <= STALL_QUEUED)
-      limit--;
-    return int'(limit - bound);
   endfunction
 
   task automatic test_stall_expiry(input int duplicates, input int overruns,
@@ -2327,14 +2311,13 @@ module pollux_rob_tb;
     int gap_connection [STALL_GAPS];
     int gap_handle [STALL_GAPS];
     longint origin;
+    longint stopped;
     longint entered;
     longint left;
-    longint bound;
     int late;
-    int others;
-    int needed;
+    int behind;
+    int measured;
     int late_longest;
-    int needed_largest;
     string text;
 
     write_tick(STALL_TICK);
@@ -2362,12 +2345,14 @@ module pollux_rob_tb;
         connection = (connection + 1) % (6 * PARTITIONS);
       end
     end
+    stopped = cycle + 1;
     set_ready(READY_HIGH, READY_HIGH, 0);
     wait_drain(3 * (3 * STALL_TICK + DUE_WAIT_CYCLES) + 2000, "stall expiry");
+    note($sformatf("stall expiry: load stopped at cycle %0d", stopped - origin));
 
     // edges of the in_* and out_* transfers, counted from the first of the load
+    measured = 0;
     late_longest = 0;
-    needed_largest = 0;
     for (int index = 0; index < gap; index++) begin
       if (sent_state[gap_handle[index]] != STATE_DONE) begin
         fail($sformatf("lone gap %0d: psn 1 (handle %0d) never left", index, gap_handle[index]));
@@ -2375,33 +2360,35 @@ module pollux_rob_tb;
       end
       entered = sent_cycle[gap_handle[index]];
       left = exit_cycle[gap_handle[index]] + 1;
-      bound = entered + 3 * STALL_TICK + STALL_EXPIRY_CYCLES;
       late = int'(left - entered) - 3 * STALL_TICK;
-      others = transfers_between(gap_handle[index], bound, left);
-      needed = allowance_needed(gap_handle[index], bound, left);
+      behind = partition_transfers(gap_handle[index], STALL_GAP_PARTITION[index], left, stopped);
       text = $sformatf("lone gap %0d, partition %0d: c_in %0d, c_out %0d,", index,
                        STALL_GAP_PARTITION[index], entered - origin, left - origin);
-      note($sformatf("%s %0d cycles past 3 tick periods, %0d other transfers past the bound, %s %0d",
-                     text, late, others, "allowance needed", needed));
-      if (late > late_longest)
+      note($sformatf("%s %0d cycles past 3 tick periods, %0d of its partition left after it %s",
+                     text, late, behind, "during the load"));
+      if (measured == 0 || late > late_longest)
         late_longest = late;
-      if (needed > needed_largest)
-        needed_largest = needed;
+      measured++;
       if (left - entered < 2 * STALL_TICK)
         fail($sformatf("lone gap %0d, partition %0d: psn 1 left %0d cycles after it entered, %s",
                        index, STALL_GAP_PARTITION[index], left - entered,
                        "before two tick periods"));
-      others = transfers_between(gap_handle[index], bound + STALL_ALLOWANCE, left);
-      if (others > STALL_QUEUED)
-        fail($sformatf("lone gap %0d, partition %0d: psn 1 left %0d cycles after it entered, %s",
-                       index, STALL_GAP_PARTITION[index], left - entered,
-                       $sformatf("behind %0d other transfers after cycle %0d, at most %0d", others,
-                                 bound + STALL_ALLOWANCE - entered, STALL_QUEUED)));
+
+      // no cycle bound is checked, because the interface specification (Gaps and idle
+      // contexts) gives none while the outputs hold the partition's releases back
+      if (left >= stopped)
+        fail($sformatf("lone gap %0d, partition %0d: psn 1 left at cycle %0d, %s %0d", index,
+                       STALL_GAP_PARTITION[index], left - origin,
+                       "after the load stopped at cycle", stopped - origin));
+      else if (behind == 0)
+        fail($sformatf("lone gap %0d, partition %0d: psn 1 left at cycle %0d, %s %0d", index,
+                       STALL_GAP_PARTITION[index], left - origin,
+                       "and no other descriptor of its partition left after it before cycle",
+                       stopped - origin));
     end
     if (gap != STALL_GAPS)
       fail($sformatf("%0d of %0d lone gaps sent", gap, STALL_GAPS));
     $display("FIGURE stall_expiry_cycles %0d", late_longest);
-    $display("FIGURE stall_expiry_allowance %0d", needed_largest);
     expect_counters(duplicates, overruns, no_context, gap_skips + STALL_GAPS);
   endtask
 
