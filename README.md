@@ -112,6 +112,17 @@ Closed:
   minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 18 of 20 in
   control logic on the mended RTL) and at the partition with the top's runs as an extra
   bench (26 of 30, 18 of 20), and coverage passes.
+- A due context outside the context cache is no longer dropped from the
+  timer sweep's pick while the window stage is full. The pick waits for
+  room there and is forced in after 64 cycles, and it is given up only
+  while the window stage's oldest arrival waits for the release engine
+  (commit `f167bc5`). The bench's `stall_expiry` phase (six lone gaps under
+  a load of one descriptor a cycle with `out_ready` at 90%, inside the
+  top's `backpressure` run and alone as `+test=stall_expiry`) fails on the
+  RTL before the mend, where the last three gaps' first descriptors were
+  held until the load stopped (941 to 1,397 cycles past three tick
+  periods), and passes after it (223 to 347 cycles, each while its
+  partition's other descriptors kept leaving; seeds 1 to 3).
 - The RTL is frozen again after the mends: the partition at commit
   `8923c4e`, the top at `5bf4ad8`. The plan derives the outline from the
   placed partition: 196.56 x 99.36 um, die 632.88 x 341.28 um, keep-out
@@ -219,17 +230,16 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   (about 12 minutes at `d289cd9`): the mutant check repeats the overrun
   run, which now carries the gap-skip and burst-loss trials, for every
   mutant (its check took 1,307 s beside a partition build on `285b74a`).
-- While the merges hold back a partition's releases (the egress busy
-  every cycle and the partition's row taking 3/8 of the traffic), its
-  window stage stays full and every due context that must read its state
-  is dropped from the pick, so a gap can stay open until the load stops
-  (2,113 cycles past three tick periods in partition 7 in a bench study
-  of 40 gaps). The specification states the expiry bound (97 cycles for a
-  lone due context, 6 more and one a slot for each served before it) only
-  while releases are not held back; an unconditional bound needs a change
-  to that pick. The bound of 97 cycles was measured at 96 with full load
-  into the gap's own partition, and 5 of those cycles are not itemised in
-  its derivation.
+- The expiry bound of 97 cycles for a lone due context was measured at 96
+  with full load into the gap's own partition, and 5 of those cycles are
+  not itemised in its derivation. While the outputs hold a partition's
+  releases back the specification gives no bound in cycles: the gap's age
+  counts from the judgement of its descriptor, which waits behind the
+  partition's earlier arrivals, and the state read waits for room in the
+  window stage. The read is given up whenever the full window stage waits
+  for the release engine, and the context is picked again at its next turn,
+  so a stream of arrivals beyond the window of cached contexts could keep
+  giving it up. That case was found by reasoning and has not been driven.
 - A flush frees a context while descriptors of it still wait in the
   partition's arrival FIFO, which the specification forbids (Where requests
   meet, flush against traffic). The release engine's free term checks the
