@@ -13,27 +13,28 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 ![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
 
 The design is **not signed off**, and no layout of its present RTL has
-been routed. After the last layouts the RTL, constraints and flow were
-mended: a gap skip moves a context's head to its first held slot in one
-step, and an arrival beyond the window of a context with nothing held
+been routed in detail. After the last layouts the RTL, constraints and flow
+were mended: a gap skip moves a context's head to its first held slot in
+one step, and an arrival beyond the window of a context with nothing held
 re-bases that context instead of being returned (partition RTL of
 `8bab169`), the APB slave takes the core-reset flag through a `pclk`
 register of its own (`5bf4ad8`), the `func_sw_off` constraints hold each
-clamp's own register copy (`e8c9eeb`), and the top flow keeps repair off
-the nets from partitions 4 to 7 to their clamps and checks isolation up
-to the final database (`b7343c4`). The mended partition needs 196.56 x
-99.36 um to stay within 53% at placement (`b750162`). On that outline
-the partition of r22 (flow of `8923c4e`) is placed at
-52.3% with setup -13.5 ps at SS on one output port, and its clock tree
-reads -15.4 ps and hold -10.6 ps, but its global route stops with 1,443
-overflow in the macro channels of its south half (runs/r22). With every
-macro flipped north to south and the lower three quarters of each macro
-channel kept free of placement (runs/r23, flow of the commit that adds
-that record), the first global route ends without overflow, but the global
-route stage had not ended and setup read -148.9 ps on an output port after
-its repair. The partition has not been routed in detail, and the top
-built on views of r22's tree stage reached only the second pass of its
-detailed route (11,057 markers).
+clamp's own register copy (`e8c9eeb`), the top flow keeps repair off the
+nets from partitions 4 to 7 to their clamps and checks isolation up to the
+final database (`b7343c4`), and a due context outside the context cache
+waits for room in the window stage instead of being dropped from the timer
+sweep's pick (`f167bc5`, the present partition RTL). The partition needs
+196.56 x 99.36 um to stay within 53% at placement (`b750162`). On that
+outline, with every macro flipped north to south and the lower three
+quarters of each macro channel kept free (runs/r23), the partition of the
+present RTL (runs/r24, flow of `99d8ea8`) places at -14.4 ps and its tree
+at -33.1 ps, but its global route ends with 42 overflow after 100 rounds,
+on the east register block and the channel mouths, and reads setup
+-612.6 ps over 2,101 endpoints on the routed estimates before repair: the
+route detours port and bank-read nets around the congestion. Its repair
+had not ended when these figures were written, so the partition has no
+detailed route, and the top (built on views of r22's tree stage, runs/r23
+and r24) ended its final stage at -357.2 ps with 11,057 router markers.
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -45,9 +46,11 @@ open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r23 come from the
+Figures are from the runs recorded in `runs/`. Those of r24 come from the
+partition RTL of `f167bc5` with the flow of `99d8ea8` and the testbench of
+`5d21fde` (bench figures of the stall run from seeds 1 to 3). Those of r23 come from the
 partition RTL of `8923c4e` with the flow of `5a01c9d` (trials at four threads). Those of r22 are on the
-present RTL (partition `8923c4e`, top `5bf4ad8`), built by the flow of
+window-mended RTL before the due-read change (partition `8923c4e`, top `5bf4ad8`), built by the flow of
 `8923c4e` on the outline of 99.36 um; the bench, mutant and coverage
 figures of the mended RTL come from the CI runs on `285b74a` and `ded1265`.
 All others are on the RTL of commit `e1dfc89`
@@ -80,12 +83,12 @@ is an estimate.
 | ingress rate, workload run | at least 1.0 per cycle | 1.0 | bench `+test=workload` |
 | latency of an in-order descriptor | at most 20 cycles | 17 edges to `out_valid`, so it leaves at the 18th | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
-| partition setup at placement | WNS within 5% of 833 ps | -13.5 ps on the mended RTL (r22); -0.3 ps on the earlier RTL (r09) | runs/r22, r09 |
+| partition setup at placement | WNS within 5% of 833 ps | -14.4 ps on the present RTL (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r24, r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
 | partition setup and hold, routed and extracted | 0 at SS and FF | met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r21, r20, r17, r12), flat timing (r20, r12) |
-| partition size | about 24,000 instances | 47,029 cells at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r22, r08, r09 |
+| partition size | about 24,000 instances | 48,016 cells at synthesis (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
 | SLVT share | at most 35% | 12.1% in the routed partition of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
@@ -124,7 +127,7 @@ Closed:
   periods), and passes after it (223 to 347 cycles, each while its
   partition's other descriptors kept leaving; seeds 1 to 3).
 - The RTL is frozen again after the mends: the partition at commit
-  `8923c4e`, the top at `5bf4ad8`. The plan derives the outline from the
+  `f167bc5`, the top at `5bf4ad8`. The plan derives the outline from the
   placed partition: 196.56 x 99.36 um, die 632.88 x 341.28 um, keep-out
   from x = 210.96 to 337.54 um and y = 0 to 113.76 um (the earlier RTL of
   `e1dfc89` fitted 196.56 x 95.04 um).
@@ -195,16 +198,21 @@ Closed:
 Open (each miss has a row in `signoff/pending`, with its figure):
 
 - No layout of the present RTL has been routed, so no sign-off run stands
-  for it. The global route of the partition of r22 stops with 1,443
-  overflow where placement pushed logic deep into a macro channel of its
-  south half (runs/r22; rows `rob_partition:routing` and
-  `pollux_rob:levels` in `signoff/pending`), the top has
-  not been built on it, and the checks that need a routed database (the
-  tree, route, ECO and final stages' isolation checks, flat timing, the
-  scan shift and four-state simulations on routed netlists, the
-  `VDD_SW`-off configuration) have not run on it. Every figure of a routed
-  database below is of the earlier RTL. `flow/pollux_rob/power_sources.toml`
-  was written for the die of 328.32 um height and is written again by the
+  for it. The partition's global route of r24 ends with 42 overflow and
+  setup -612.6 ps before repair, where the route detours the port and
+  bank-read nets around the congested east register block and rows near
+  the north edge (a 12 um net from the inverter after `rl_data[88]_reg`
+  to its port buffer was routed about 100 um, through y = 50 um, on r23's
+  tree); the repair after that route had run for over an hour without
+  ending when these figures were written. A trial at a placement density
+  of 0.62 (against 0.70) is recorded in runs/r24 as far as it ran. Rows
+  `rob_partition:routing` and `pollux_rob:levels` in `signoff/pending`
+  carry this. The checks that need a routed database (the tree, route, ECO
+  and final stages' isolation checks, flat timing, the scan shift and
+  four-state simulations on routed netlists, the `VDD_SW`-off
+  configuration) have not run on it. Every figure of a routed database
+  below is of the earlier RTL. `flow/pollux_rob/power_sources.toml` was
+  written for the die of 328.32 um height and is written again by the
   top's grid stage (`make power-sources`).
 - The mended skip and re-base logic lengthens paths from the window
   stage's pointer register: a synthesis netlist with ideal wires read 955
