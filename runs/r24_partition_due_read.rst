@@ -108,13 +108,16 @@ routed.
 Not run
 -------
 
-The repair after the partition's global route had run for over an hour at
-its first pass (2,101 endpoints, worst ``u_egress.release_entry[124]_reg``
-through the bank-read mux) when this record was written, so the partition
-has no detailed route, hold buffer stage, ECO, final files or sign-off run
-of the present RTL. A trial at a placement density of 0.62 (against 0.70)
-read -86.4 ps and TNS -19.4 ns at global placement; its later stages had
-not ended. The top was started again on views of this run's tree stage
+Setup repair on the global route's estimates took over 90 minutes and
+ended at -365.5 ps over 1,910 endpoints (TNS -48.0 ns), worst
+``u_egress.release_entry[124]_reg`` through the bank-read mux. Hold repair
+then started from -201.6 ps over 1,401 endpoints (bank write-data pins
+among them) and had not ended when this record was written, so the
+partition has no detailed route, hold buffer stage, ECO, final files or
+sign-off run of the present RTL. A trial at a placement density of 0.62
+(against 0.70) read -86.4 ps and TNS -19.4 ns at global placement, -19.6 ps
+after placement and -39.3 ps after the tree; its global route had not
+ended. The top was started again on views of this run's tree stage
 (flow of ``1037bdf``, tree and routing at seven threads) and had not passed
 its placement. ``make probe-flush`` on this RTL fails as before (229 of 364
 trials).

@@ -31,8 +31,9 @@ present RTL (runs/r24, flow of `99d8ea8`) places at -14.4 ps and its tree
 at -33.1 ps, but its global route ends with 42 overflow after 100 rounds,
 on the east register block and the channel mouths, and reads setup
 -612.6 ps over 2,101 endpoints on the routed estimates before repair: the
-route detours port and bank-read nets around the congestion. Its repair
-had not ended when these figures were written, so the partition has no
+route detours port and bank-read nets around the congestion. Its setup
+repair ended at -365.5 ps and its hold repair had not ended when these
+figures were written, so the partition has no
 detailed route, and the top (built on views of r22's tree stage, runs/r23
 and r24) ended its final stage at -357.2 ps with 11,057 router markers.
 
@@ -167,7 +168,8 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: 25.9 minutes on `ded1265` with the machine otherwise idle.
+  checkout: 29.3 minutes on `d587e48`, beside three layout runs (25.9
+  minutes on `ded1265` with the machine otherwise idle).
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -203,8 +205,9 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   bank-read nets around the congested east register block and rows near
   the north edge (a 12 um net from the inverter after `rl_data[88]_reg`
   to its port buffer was routed about 100 um, through y = 50 um, on r23's
-  tree); the repair after that route had run for over an hour without
-  ending when these figures were written. A trial at a placement density
+  tree); setup repair on that route ended at -365.5 ps over 1,910
+  endpoints, and hold repair (from -201.6 ps) had not ended when these
+  figures were written. A trial at a placement density
   of 0.62 (against 0.70) is recorded in runs/r24 as far as it ran. Rows
   `rob_partition:routing` and `pollux_rob:levels` in `signoff/pending`
   carry this. The checks that need a routed database (the tree, route, ECO
@@ -234,10 +237,11 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   add a load to a marked net from partitions 4 to 7; the stage's
   isolation check would then stop the flow, but the mark does not prevent
   it.
-- `make -j5 ci` takes 25.9 minutes (`ded1265`) against the 20-minute aim
-  (about 12 minutes at `d289cd9`): the mutant check repeats the overrun
-  run, which now carries the gap-skip and burst-loss trials, for every
-  mutant (its check took 1,307 s beside a partition build on `285b74a`).
+- `make -j5 ci` takes 29.3 minutes (`d587e48`, beside layout runs)
+  against the 20-minute aim (about 12 minutes at `d289cd9`): the mutant
+  check repeats the overrun and backpressure runs, which now carry the
+  gap-skip, burst-loss and stall-expiry trials, for every mutant (1,356 s
+  on `d587e48`).
 - The expiry bound of 97 cycles for a lone due context was measured at 96
   with full load into the gap's own partition, and 5 of those cycles are
   not itemised in its derivation. While the outputs hold a partition's
