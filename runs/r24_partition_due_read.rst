@@ -115,9 +115,23 @@ then started from -201.6 ps over 1,401 endpoints (bank write-data pins
 among them) and had not ended when this record was written, so the
 partition has no detailed route, hold buffer stage, ECO, final files or
 sign-off run of the present RTL. A trial at a placement density of 0.62
-(against 0.70) read -86.4 ps and TNS -19.4 ns at global placement, -19.6 ps
-after placement and -39.3 ps after the tree; its global route had not
-ended. The top was started again on views of this run's tree stage
+(against 0.70), from the same floorplan, spreads the east register block:
+
+================== ==================== ====================
+Stage              density 0.70         density 0.62
+================== ==================== ====================
+global placement   -69.0 ps, -21.4 ns   -86.4 ps, -19.4 ns
+placement          -14.4 ps             -19.6 ps
+tree               -33.1 ps, -0.26 ns   -39.3 ps, -0.08 ns
+global route       42 overflow, 33 min  0 overflow, 10 min
+before repair      -612.6 ps, 2,101     -107.8 ps, 1,754
+                   endpoints, -76.9 ns  endpoints, -12.7 ns
+================== ==================== ====================
+
+The 0.62 density is committed with this record (its placement passes the
+floorplan check at 50.1% and sign-off's early checks), and the partition's
+layout starts again from global placement. Its repair and later stages had
+not ended. The top was started again on views of this run's tree stage
 (flow of ``1037bdf``, tree and routing at seven threads) and had not passed
 its placement. ``make probe-flush`` on this RTL fails as before (229 of 364
 trials).

@@ -7,7 +7,10 @@ set max_layer M5
 set clock_min_layer M4
 
 # placement
-set place_density 0.70
+# At 0.70 the east register block packed to about 0.8 and the global route detoured port and
+# bank-read nets around it (42 overflow, -612.6 ps before repair); at 0.62 it ended without
+# overflow at -107.8 ps (runs/r24).
+set place_density 0.62
 set routing_adjustment 0.25
 
 # repair

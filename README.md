@@ -207,8 +207,11 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   to its port buffer was routed about 100 um, through y = 50 um, on r23's
   tree); setup repair on that route ended at -365.5 ps over 1,910
   endpoints, and hold repair (from -201.6 ps) had not ended when these
-  figures were written. A trial at a placement density
-  of 0.62 (against 0.70) is recorded in runs/r24 as far as it ran. Rows
+  figures were written. At a placement density of 0.62
+  (against 0.70) the same floorplan's global route ends without overflow
+  and reads -107.8 ps before repair (runs/r24), so that density is
+  committed and the partition's layout starts again from global
+  placement. Rows
   `rob_partition:routing` and `pollux_rob:levels` in `signoff/pending`
   carry this. The checks that need a routed database (the tree, route, ECO
   and final stages' isolation checks, flat timing, the scan shift and
