@@ -128,7 +128,15 @@ before repair      -612.6 ps, 2,101     -107.8 ps, 1,754
                    endpoints, -76.9 ns  endpoints, -12.7 ns
 ================== ==================== ====================
 
-The 0.62 density is committed with this record (its placement passes the
+At 0.70 (tree stage) the east third packs solid, and at 0.62 it is spread
+as far as the macro row:
+
+.. image:: img/rob_partition_r24_6_cts.png
+
+.. image:: img/rob_partition_r24_density62_6_cts.png
+
+The trial ran the flow of ``1037bdf`` with only the density changed, which
+is the flow of ``f606d42``. The 0.62 density is committed with this record (its placement passes the
 floorplan check at 50.1% and sign-off's early checks), and the partition's
 layout starts again from global placement. Its repair and later stages had
 not ended. The top was started again on views of this run's tree stage

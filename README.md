@@ -49,7 +49,8 @@ open items are listed below and in `signoff/pending`.
 
 Figures are from the runs recorded in `runs/`. Those of r24 come from the
 partition RTL of `f167bc5` with the flow of `99d8ea8` and the testbench of
-`5d21fde` (bench figures of the stall run from seeds 1 to 3). Those of r23 come from the
+`5d21fde` (bench figures of the stall run from seeds 1 to 3); its trial at
+placement density 0.62 from the flow of `f606d42`. Those of r23 come from the
 partition RTL of `8923c4e` with the flow of `5a01c9d` (trials at four threads). Those of r22 are on the
 window-mended RTL before the due-read change (partition `8923c4e`, top `5bf4ad8`), built by the flow of
 `8923c4e` on the outline of 99.36 um; the bench, mutant and coverage
