@@ -321,12 +321,16 @@ invalidate against lookup                  a lookup that read the entry before t
                                            context is never used by its old connection
 timer sweep against arrivals               a context due for gap expiry or freeing reads its
                                            state in a cycle without an arrival or with a cache
-                                           hit; after 64 cycles of waiting it takes the next
-                                           cycle in which the window stage has room, and the
-                                           arrival waits one cycle. While the window stage is
-                                           full and its oldest arrival waits for the release
-                                           engine, the read is given up and the context is
-                                           picked again at its next turn
+                                           hit. After 64 cycles of waiting the release engine
+                                           takes it at the end of its present run, ahead of
+                                           cached contexts that are ready, and its state read
+                                           takes the next cycle in which the window stage has
+                                           room, while arrivals wait in the first lookup
+                                           stage. While the window stage is full and its
+                                           oldest arrival waits for the release engine, the
+                                           engine serves its cached contexts and the read
+                                           waits; a read caught in the second lookup cycle
+                                           then is given up and made again
 freeing against an arrival in flight       a context is not freed while a lookup of its table
                                            set or a descriptor of it is in flight (see Gaps
                                            and idle contexts). It stays due and is freed at a

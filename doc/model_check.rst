@@ -315,10 +315,11 @@ Not checked
   for the testbench.
 * The window stage holds one arrival and the outputs never hold releases
   back, so the stage is never full behind a waiting arrival. The due read's
-  wait for room in the window stage, and its yield while the waiting arrival
-  needs the release engine (timer sweep against arrivals, in the interface
-  specification), are not modelled. The testbench's ``stall_expiry`` run
-  drives that case.
+  wait for room in the window stage, and the release engine's service of its
+  cached contexts while the waiting arrival needs it (timer sweep against
+  arrivals, in the interface specification), are not modelled. The
+  testbench's ``stall_expiry`` and ``reorder_expiry`` phases drive that case
+  with in-order and reordered loads.
 * The no-context outcome is reached only in the protocol model, where each
   partition has one context. In the pipeline model two connections never
   exhaust two contexts and two ways.

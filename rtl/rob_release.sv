@@ -89,6 +89,8 @@ module rob_release
   logic [CACHE_ENTRIES-1:0]    pick_entry;
   logic                        take_pick;
   logic                        drop_pick;
+  logic                        pick_fetch;
+  logic                        pick_blocked;
   logic                        take;
   logic [CONTEXT_BITS-1:0]     wanted_context;
   logic [SET_BITS-1:0]         wanted_set;
@@ -140,9 +142,15 @@ module rob_release
 
   // next context: a cached one with its head slot filled, or the scheduler's pick.
   // An uncached pick waits for a context-stage slot while the window stage is full
-  // with its oldest arrival waiting for room downstream, and is forced in after 64
-  // cycles; it is dropped only while that arrival waits for this engine (fetch_yield),
-  // since the fetch would then stall the engine that the window stage waits for
+  // with its oldest arrival waiting for room downstream. After 64 cycles the pick is
+  // forced: the engine leaves its cached contexts at the end of the present run and
+  // takes it, and the fetch holds the first lookup stage so that the window stage
+  // drains. While the full window stage's oldest arrival waits for this engine
+  // (fetch_yield), a fetch would stall the engine that the arrival waits for, so the
+  // engine serves its cached contexts meanwhile and the pick stays pending; a fetch
+  // given up in the second lookup cycle (fetch_drop) is tried again. The pick counts
+  // as taken once its context is in service; only a pick whose context has been
+  // freed is dropped.
   assign ready_entries = (cache_ready | skip_request) & cache_valid & ~(active ? service_entry : '0);
   assign ready_choice = first_entry(ready_entries);
 
@@ -153,20 +161,22 @@ module rob_release
   end
 
   assign forced = wait_cycles[WAIT_BITS-1];
+  assign pick_fetch = (pick_entry == '0) && allocated[pick_context];
+  assign pick_blocked = pick_fetch && fetch_yield;
   assign take_pick = (state == IDLE) && pick_valid && (forced || ready_entries == '0);
   assign fetch_context = pick_context;
-  assign fetch_request = take_pick && (pick_entry == '0) && allocated[pick_context] && !fetch_yield;
-  assign drop_pick = take_pick && (pick_entry == '0) && (!allocated[pick_context] || fetch_yield);
-  assign pick_taken = take_pick && ((pick_entry != '0) || fetch_accept || drop_pick);
+  assign fetch_request = take_pick && pick_fetch && !fetch_yield;
+  assign drop_pick = take_pick && (pick_entry == '0) && !allocated[pick_context];
+  assign pick_taken = (take_pick && ((pick_entry != '0) || drop_pick)) || (state == FETCH && fetch_done);
 
   // the victim of a context-stage fill avoids the wanted entry where it can,
   // and the engine takes the entry only if the victim did not have to use it
   always_comb begin
     wanted = '0;
     if (state == IDLE) begin
-      wanted = take_pick ? pick_entry : ready_choice;
+      wanted = (take_pick && !pick_blocked) ? pick_entry : ready_choice;
     end else if (state == ACTIVE) begin
-      wanted = ready_choice;
+      wanted = (pick_valid && forced && !pick_blocked) ? '0 : ready_choice;
     end
   end
 
@@ -215,7 +225,7 @@ module rob_release
     if (!reset_n) begin
       fetch_slot <= 1'b0;
     end else begin
-      fetch_slot <= forced && fetch_request && !fetch_accept;
+      fetch_slot <= pick_valid && forced && pick_fetch && (state != FETCH) && !fetch_accept;
     end
   end
 
