@@ -145,5 +145,29 @@ proc detailed_placement {args} {
   if {$joined} {
     puts "detailed placement: $joined cells inside a unit region joined its group"
   }
-  return [detailed_placement_of_openroad {*}$args]
+
+  # A tree buffer that joined the merge's group found no site inside the region after the slew
+  # repair of the global route (DPL-0017), although the region was 59% full. Such a buffer leaves
+  # its group again and is placed outside the region, once a cell.
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement_of_openroad {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DPL-0017\] cannot place instance (\S+)\.} $text match name]} {
+      error $message
+    }
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL" || [$inst getGroup] eq "NULL"} {
+      error $message
+    }
+    [$inst getGroup] removeInst $inst
+    puts "detailed placement: $name left its group"
+  }
+  error "detailed placement: 20 cells left their groups and placement still failed"
 }
