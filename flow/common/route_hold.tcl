@@ -62,6 +62,15 @@ dict for {pin choices} $results {
 puts "hold buffers: $buffer_total buffers on [dict size $chosen] of [dict size $paths] port paths,\
   $short paths short of the margin of $hold_buffer_margin ps"
 
+# Without buffers the second detailed route would only repeat the first, so the routed database
+# goes on as it is, and the ECO chooses every port path's flavours.
+if {$buffer_total == 0} {
+  file copy -force $build_dir/8_route.odb $build_dir/8_hold.odb
+  file mtime $build_dir/8_hold.odb [clock seconds]
+  puts "hold buffers: none chosen, the routed database is kept"
+  exit
+}
+
 # the chosen buffers in the database of the global route
 # Every placed cell is locked while the buffers are legalised, so that only they move.
 proc route_edits {} {
