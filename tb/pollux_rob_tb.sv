@@ -2283,11 +2283,11 @@ module pollux_rob_tb;
   // merges hold back the partitions' releases for most of the load. At six set cycles a new
   // connection sends PSN 1 alone, a lone due gap in its partition. Its PSN 1 must leave
   // before the load stops, and other descriptors of its partition must still leave after it.
+  localparam int LONE_GAPS = 6;
   localparam int STALL_TICK = 67;
   localparam int STALL_LOAD = 2432;
-  localparam int STALL_GAPS = 6;
-  localparam int STALL_GAP_CYCLE [STALL_GAPS] = '{268, 485, 627, 1015, 1308, 1471};
-  localparam int STALL_GAP_PARTITION [STALL_GAPS] = '{3, 6, 5, 1, 4, 6};
+  localparam int STALL_GAP_CYCLE [LONE_GAPS] = '{268, 485, 627, 1015, 1308, 1471};
+  localparam int STALL_GAP_PARTITION [LONE_GAPS] = '{3, 6, 5, 1, 4, 6};
 
   // out_* transfers of a partition's other handles at edges after start and before finish
   function automatic int partition_transfers(input int skip, input int partition,
@@ -2302,14 +2302,18 @@ module pollux_rob_tb;
     return count;
   endfunction
 
-  task automatic test_stall_expiry(input int duplicates, input int overruns,
-                                   input int no_context, input int gap_skips);
+  task automatic lone_gap_expiry(input string what, input string figure, input int tick,
+                                 input int load,
+                                 input int gap_cycle [LONE_GAPS],
+                                 input int gap_partition [LONE_GAPS],
+                                 input int duplicates, input int overruns,
+                                 input int no_context, input int gap_skips);
     int first;
     int connection;
     int psn;
     int gap;
-    int gap_connection [STALL_GAPS];
-    int gap_handle [STALL_GAPS];
+    int gap_connection [LONE_GAPS];
+    int gap_handle [LONE_GAPS];
     longint origin;
     longint stopped;
     longint entered;
@@ -2320,12 +2324,12 @@ module pollux_rob_tb;
     int late_longest;
     string text;
 
-    write_tick(STALL_TICK);
+    write_tick(tick);
     first = connection_count;
     for (int index = 0; index < 6 * PARTITIONS; index++)
       void'(add_connection(index % PARTITIONS, 36 + index / PARTITIONS, 0));
-    for (int index = 0; index < STALL_GAPS; index++)
-      gap_connection[index] = add_connection(STALL_GAP_PARTITION[index], 50 + index, 0);
+    for (int index = 0; index < LONE_GAPS; index++)
+      gap_connection[index] = add_connection(gap_partition[index], 50 + index, 0);
     out_percent = 90;
     set_ready(READY_RANDOM, READY_HIGH, 0);
 
@@ -2333,8 +2337,8 @@ module pollux_rob_tb;
     origin = cycle + 1;
     connection = 0;
     gap = 0;
-    while (cycle + 1 - origin < STALL_LOAD) begin
-      if (gap < STALL_GAPS && cycle + 1 - origin >= STALL_GAP_CYCLE[gap]) begin
+    while (cycle + 1 - origin < load) begin
+      if (gap < LONE_GAPS && cycle + 1 - origin >= gap_cycle[gap]) begin
         gap_handle[gap] = next_handle;
         offer(new_descriptor(gap_connection[gap], 1), EXPECT_RELEASE, 0, 1'b0, 1'b0);
         gap++;
@@ -2347,8 +2351,8 @@ module pollux_rob_tb;
     end
     stopped = cycle + 1;
     set_ready(READY_HIGH, READY_HIGH, 0);
-    wait_drain(3 * (3 * STALL_TICK + DUE_WAIT_CYCLES) + 2000, "stall expiry");
-    note($sformatf("stall expiry: load stopped at cycle %0d", stopped - origin));
+    wait_drain(3 * (3 * tick + DUE_WAIT_CYCLES) + 2000, what);
+    note($sformatf("%s: load stopped at cycle %0d", what, stopped - origin));
 
     // edges of the in_* and out_* transfers, counted from the first of the load
     measured = 0;
@@ -2360,36 +2364,56 @@ module pollux_rob_tb;
       end
       entered = sent_cycle[gap_handle[index]];
       left = exit_cycle[gap_handle[index]] + 1;
-      late = int'(left - entered) - 3 * STALL_TICK;
-      behind = partition_transfers(gap_handle[index], STALL_GAP_PARTITION[index], left, stopped);
+      late = int'(left - entered) - 3 * tick;
+      behind = partition_transfers(gap_handle[index], gap_partition[index], left, stopped);
       text = $sformatf("lone gap %0d, partition %0d: c_in %0d, c_out %0d,", index,
-                       STALL_GAP_PARTITION[index], entered - origin, left - origin);
+                       gap_partition[index], entered - origin, left - origin);
       note($sformatf("%s %0d cycles past 3 tick periods, %0d of its partition left after it %s",
                      text, late, behind, "during the load"));
       if (measured == 0 || late > late_longest)
         late_longest = late;
       measured++;
-      if (left - entered < 2 * STALL_TICK)
+      if (left - entered < 2 * tick)
         fail($sformatf("lone gap %0d, partition %0d: psn 1 left %0d cycles after it entered, %s",
-                       index, STALL_GAP_PARTITION[index], left - entered,
+                       index, gap_partition[index], left - entered,
                        "before two tick periods"));
 
       // no cycle bound is checked, because the interface specification (Gaps and idle
       // contexts) gives none while the outputs hold the partition's releases back
       if (left >= stopped)
         fail($sformatf("lone gap %0d, partition %0d: psn 1 left at cycle %0d, %s %0d", index,
-                       STALL_GAP_PARTITION[index], left - origin,
+                       gap_partition[index], left - origin,
                        "after the load stopped at cycle", stopped - origin));
       else if (behind == 0)
         fail($sformatf("lone gap %0d, partition %0d: psn 1 left at cycle %0d, %s %0d", index,
-                       STALL_GAP_PARTITION[index], left - origin,
+                       gap_partition[index], left - origin,
                        "and no other descriptor of its partition left after it before cycle",
                        stopped - origin));
     end
-    if (gap != STALL_GAPS)
-      fail($sformatf("%0d of %0d lone gaps sent", gap, STALL_GAPS));
-    $display("FIGURE stall_expiry_cycles %0d", late_longest);
-    expect_counters(duplicates, overruns, no_context, gap_skips + STALL_GAPS);
+    if (gap != LONE_GAPS)
+      fail($sformatf("%0d of %0d lone gaps sent", gap, LONE_GAPS));
+    $display("FIGURE %s %0d", figure, late_longest);
+    expect_counters(duplicates, overruns, no_context, gap_skips + LONE_GAPS);
+  endtask
+
+  task automatic test_stall_expiry(input int duplicates, input int overruns,
+                                   input int no_context, input int gap_skips);
+    lone_gap_expiry("stall expiry", "stall_expiry_cycles", STALL_TICK, STALL_LOAD,
+                    STALL_GAP_CYCLE, STALL_GAP_PARTITION, duplicates, overruns, no_context,
+                    gap_skips);
+  endtask
+
+  // counters left by the phase before, read once every partition is empty
+  task automatic settle_counters(input string what, output logic [31:0] duplicates,
+                                 output logic [31:0] overruns, output logic [31:0] no_context,
+                                 output logic [31:0] gap_skips);
+    set_ready(READY_HIGH, READY_HIGH, 0);
+    wait_drain(2000, what);
+    empty_partitions({"after the ", what});
+    apb_read(REG_DUPLICATES, duplicates);
+    apb_read(REG_OVERRUNS, overruns);
+    apb_read(REG_NO_CONTEXT, no_context);
+    apb_read(REG_GAP_SKIPS, gap_skips);
   endtask
 
   // main sequence
@@ -2523,13 +2547,7 @@ module pollux_rob_tb;
     if (test_name == "backpressure") begin
       run_case("tests/cases/backpressure.hex");
       if ($test$plusargs("stall_expiry")) begin
-        set_ready(READY_HIGH, READY_HIGH, 0);
-        wait_drain(2000, "backpressure cases");
-        empty_partitions("before the stall expiry");
-        apb_read(REG_DUPLICATES, duplicates);
-        apb_read(REG_OVERRUNS, overruns);
-        apb_read(REG_NO_CONTEXT, no_context);
-        apb_read(REG_GAP_SKIPS, gap_skips);
+        settle_counters("backpressure cases", duplicates, overruns, no_context, gap_skips);
         test_stall_expiry(duplicates, overruns, no_context, gap_skips);
       end
       test_done = 1'b1;
