@@ -2278,16 +2278,22 @@ module pollux_rob_tb;
     expect_returns_add_up();
   endtask
 
-  // Gap expiry behind a stalling egress. 48 connections, six in each partition, send in order
-  // from PSN 0, one descriptor a cycle, while out_ready is high on 90% of cycles, so the
-  // merges hold back the partitions' releases for most of the load. At six set cycles a new
+  // Gap expiry behind a stalling egress. 48 connections, six in each partition, send from
+  // PSN 0, one descriptor a cycle, while out_ready is high on 90% of cycles, so the merges
+  // hold back the partitions' releases for most of the load. At six set cycles a new
   // connection sends PSN 1 alone, a lone due gap in its partition. Its PSN 1 must leave
   // before the load stops, and other descriptors of its partition must still leave after it.
+  // The stall phase sends in order. The reorder phase sends swapped pairs (1, 0, 3, 2 and so
+  // on), so every odd PSN is stored and leaves through the release engine.
   localparam int LONE_GAPS = 6;
   localparam int STALL_TICK = 67;
   localparam int STALL_LOAD = 2432;
   localparam int STALL_GAP_CYCLE [LONE_GAPS] = '{268, 485, 627, 1015, 1308, 1471};
   localparam int STALL_GAP_PARTITION [LONE_GAPS] = '{3, 6, 5, 1, 4, 6};
+  localparam int REORDER_TICK = 94;
+  localparam int REORDER_LOAD = 5390;
+  localparam int REORDER_GAP_CYCLE [LONE_GAPS] = '{378, 863, 1230, 1756, 2217, 2620};
+  localparam int REORDER_GAP_PARTITION [LONE_GAPS] = '{0, 3, 1, 6, 6, 7};
 
   // out_* transfers of a partition's other handles at edges after start and before finish
   function automatic int partition_transfers(input int skip, input int partition,
@@ -2303,13 +2309,15 @@ module pollux_rob_tb;
   endfunction
 
   task automatic lone_gap_expiry(input string what, input string figure, input int tick,
-                                 input int load,
+                                 input int load, input bit swapped,
                                  input int gap_cycle [LONE_GAPS],
                                  input int gap_partition [LONE_GAPS],
                                  input int duplicates, input int overruns,
                                  input int no_context, input int gap_skips);
     int first;
     int connection;
+    int member;
+    int sent;
     int psn;
     int gap;
     int gap_connection [LONE_GAPS];
@@ -2343,14 +2351,27 @@ module pollux_rob_tb;
         offer(new_descriptor(gap_connection[gap], 1), EXPECT_RELEASE, 0, 1'b0, 1'b0);
         gap++;
       end else begin
-        psn = next_psn[first + connection];
-        next_psn[first + connection] = psn + 1;
+        sent = next_psn[first + connection];
+        next_psn[first + connection] = sent + 1;
+        psn = swapped ? sent ^ 1 : sent;
         offer(new_descriptor(first + connection, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
         connection = (connection + 1) % (6 * PARTITIONS);
       end
     end
     stopped = cycle + 1;
     set_ready(READY_HIGH, READY_HIGH, 0);
+
+    // The load can stop inside a round of odd PSNs. Those connections send their even PSN
+    // now, so that no gap is left that only its expiry would close.
+    if (swapped)
+      for (int index = 0; index < 6 * PARTITIONS; index++) begin
+        member = first + (connection + index) % (6 * PARTITIONS);
+        if (next_psn[member] % 2 == 1) begin
+          psn = next_psn[member] - 1;
+          next_psn[member] = psn + 2;
+          offer(new_descriptor(member, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
+        end
+      end
     wait_drain(3 * (3 * tick + DUE_WAIT_CYCLES) + 2000, what);
     note($sformatf("%s: load stopped at cycle %0d", what, stopped - origin));
 
@@ -2398,12 +2419,19 @@ module pollux_rob_tb;
 
   task automatic test_stall_expiry(input int duplicates, input int overruns,
                                    input int no_context, input int gap_skips);
-    lone_gap_expiry("stall expiry", "stall_expiry_cycles", STALL_TICK, STALL_LOAD,
+    lone_gap_expiry("stall expiry", "stall_expiry_cycles", STALL_TICK, STALL_LOAD, 1'b0,
                     STALL_GAP_CYCLE, STALL_GAP_PARTITION, duplicates, overruns, no_context,
                     gap_skips);
   endtask
 
-  // counters left by the phase before, read once every partition is empty
+  task automatic test_reorder_expiry(input int duplicates, input int overruns,
+                                     input int no_context, input int gap_skips);
+    lone_gap_expiry("reorder expiry", "reorder_expiry_cycles", REORDER_TICK, REORDER_LOAD,
+                    1'b1, REORDER_GAP_CYCLE, REORDER_GAP_PARTITION, duplicates, overruns,
+                    no_context, gap_skips);
+  endtask
+
+  // counters left by the phases before, read once every partition is empty
   task automatic settle_counters(input string what, output logic [31:0] duplicates,
                                  output logic [31:0] overruns, output logic [31:0] no_context,
                                  output logic [31:0] gap_skips);
@@ -2550,6 +2578,11 @@ module pollux_rob_tb;
         settle_counters("backpressure cases", duplicates, overruns, no_context, gap_skips);
         test_stall_expiry(duplicates, overruns, no_context, gap_skips);
       end
+      if ($test$plusargs("reorder_expiry")) begin
+        settle_counters($test$plusargs("stall_expiry") ? "stall expiry" : "backpressure cases",
+                        duplicates, overruns, no_context, gap_skips);
+        test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
+      end
       test_done = 1'b1;
     end
   end
@@ -2604,10 +2637,26 @@ module pollux_rob_tb;
   end
 
   initial begin : stall_expiry_process
+    logic [31:0] duplicates;
+    logic [31:0] overruns;
+    logic [31:0] no_context;
+    logic [31:0] gap_skips;
     @(test_start);
     if (test_name == "stall_expiry") begin
       // every counter is 0 after the reset
       test_stall_expiry(0, 0, 0, 0);
+      if ($test$plusargs("reorder_expiry")) begin
+        settle_counters("stall expiry", duplicates, overruns, no_context, gap_skips);
+        test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
+      end
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : reorder_expiry_process
+    @(test_start);
+    if (test_name == "reorder_expiry") begin
+      test_reorder_expiry(0, 0, 0, 0);
       test_done = 1'b1;
     end
   end
@@ -2625,7 +2674,8 @@ module pollux_rob_tb;
   initial begin : unknown_test_process
     @(test_start);
     if (!(test_name inside {"workload", "latency", "random", "burst", "backpressure", "resets", "power",
-                            "tables", "overrun", "murphi", "apb", "stall_expiry", "case"})) begin
+                            "tables", "overrun", "murphi", "apb", "stall_expiry", "reorder_expiry",
+                            "case"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
