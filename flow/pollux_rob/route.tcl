@@ -128,6 +128,7 @@ proc detailed_placement {args} {
     }
   }
   set joined 0
+  set joined_cells {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     set cell [$inst getBBox]
@@ -137,6 +138,7 @@ proc detailed_placement {args} {
       lassign $area group x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
         $group addInst $inst
+        lappend joined_cells $inst
         incr joined
         break
       }
@@ -146,28 +148,23 @@ proc detailed_placement {args} {
     puts "detailed placement: $joined cells inside a unit region joined its group"
   }
 
-  # A tree buffer that joined the merge's group found no site inside the region after the slew
-  # repair of the global route (DPL-0017), although the region was 59% full. Such a buffer leaves
-  # its group again and is placed outside the region, once a cell.
-  for {set attempt 0} {$attempt < 20} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_placement_of_openroad {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {DPL-0017\] cannot place instance (\S+)\.} $text match name]} {
-      error $message
-    }
-    set inst [$block findInst [string map {\\ {}} $name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $name]
-    }
-    if {$inst eq "NULL" || [$inst getGroup] eq "NULL"} {
-      error $message
-    }
-    [$inst getGroup] removeInst $inst
-    puts "detailed placement: $name left its group"
+  # After the slew repair of the global route, legalisation inside the centre row band found no
+  # site for registers of a row merge's buffer (DPL-0017), with the band 59% full but packed around
+  # that buffer, and taking the failing cells out of the group one at a time did not end it. On such
+  # a failure the cells that joined a group in this call leave it again, and legalisation is tried
+  # once more with a reach of 2,000 sites and 200 rows.
+  utl::teeStringBegin
+  set failed [catch {detailed_placement_of_openroad {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
-  error "detailed placement: 20 cells left their groups and placement still failed"
+  if {![string match "*DPL-0017*" $text]} {
+    error $message
+  }
+  foreach inst $joined_cells {
+    [$inst getGroup] removeInst $inst
+  }
+  puts "detailed placement: [llength $joined_cells] joined cells left their groups, reach 2000 sites and 200 rows"
+  return [detailed_placement_of_openroad -max_displacement {2000 200}]
 }

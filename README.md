@@ -118,18 +118,24 @@ Closed:
   control logic on the mended RTL) and at the partition with the top's runs as an extra
   bench (26 of 30, 18 of 20), and coverage passes.
 - A due context outside the context cache is no longer dropped from the
-  timer sweep's pick while the window stage is full. The pick waits for
-  room there and is forced in after 64 cycles, and it is given up only
-  while the window stage's oldest arrival waits for the release engine
-  (commit `f167bc5`). The bench's `stall_expiry` phase (six lone gaps under
-  a load of one descriptor a cycle with `out_ready` at 90%, inside the
-  top's `backpressure` run and alone as `+test=stall_expiry`) fails on the
-  RTL before the mend, where the last three gaps' first descriptors were
-  held until the load stopped (941 to 1,397 cycles past three tick
-  periods), and passes after it (223 to 347 cycles, each while its
-  partition's other descriptors kept leaving; seeds 1 to 3).
+  timer sweep's pick while the window stage is full (commit `f167bc5`), and
+  once its pick has waited 64 cycles the release engine takes it at the end
+  of its present run, whatever cached contexts are ready (commit
+  `f542464`). While the full window stage's oldest arrival waits for the
+  engine, the engine serves its cached contexts and the pick stays pending
+  instead of being given up. The bench's `stall_expiry` phase (six lone
+  gaps under an in-order load of one descriptor a cycle with `out_ready` at
+  90%) fails on the RTL before `f167bc5` (941 to 1,397 cycles past three
+  tick periods) and passes after it (223 to 347 cycles). Its
+  `reorder_expiry` phase (the same under a load of swapped PSN pairs, tick
+  period 94) fails on the RTL of `f167bc5`, where the last four gaps were
+  held until the load stopped (PSN 1 left 226 to 354 cycles after it), and
+  passes on `f542464` (up to 572 cycles past three tick periods, each gap
+  followed by 220 to 521 of its partition's descriptors during the load;
+  seeds 1 to 3). Both phases run inside the top's `backpressure` run and
+  in the partition's extra bench (`+test=stall_expiry +reorder_expiry`).
 - The RTL is frozen again after the mends: the partition at commit
-  `f167bc5`, the top at `5bf4ad8`. The plan derives the outline from the
+  `f542464`, the top at `5bf4ad8`. The plan derives the outline from the
   placed partition: 196.56 x 99.36 um, die 632.88 x 341.28 um, keep-out
   from x = 210.96 to 337.54 um and y = 0 to 113.76 um (the earlier RTL of
   `e1dfc89` fitted 196.56 x 95.04 um).
@@ -252,10 +258,7 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   releases back the specification gives no bound in cycles: the gap's age
   counts from the judgement of its descriptor, which waits behind the
   partition's earlier arrivals, and the state read waits for room in the
-  window stage. The read is given up whenever the full window stage waits
-  for the release engine, and the context is picked again at its next turn,
-  so a stream of arrivals beyond the window of cached contexts could keep
-  giving it up. That case was found by reasoning and has not been driven.
+  window stage.
 - A flush frees a context while descriptors of it still wait in the
   partition's arrival FIFO, which the specification forbids (Where requests
   meet, flush against traffic). The release engine's free term checks the
