@@ -889,6 +889,7 @@ module pollux_rob_tb;
       fail($sformatf("in-order latency %0d cycles exceeds 20", latency_max));
     expect_counters(0, 0, 0, 0);
     cached_contexts();
+    stream_across_wrap();
   endtask
 
   // Four new connections per partition take the four entries of its context cache. In each
@@ -914,6 +915,37 @@ module pollux_rob_tb;
       end
     wait_drain(300, "store behind a cut-through");
     expect_counters(0, 0, 0, 0);
+  endtask
+
+  // Four new connections per partition start at psn 2^24 - 32, so each context begins behind
+  // a gap of WINDOW/2 that the ninth descriptor skips. The rest of each burst follows back to
+  // back while the head moves and crosses the wrap. The cached contexts are aged out first, so
+  // that the four connections of a partition take the four entries of its context cache.
+  task automatic stream_across_wrap();
+    localparam int LENGTH = 48;
+    int members [PARTITIONS][4];
+    int psn;
+    write_tick(16);
+    apb_poll(REG_STATUS, 32'hFF, 32'hFF, 40, "cached contexts aged out");
+    write_tick(TICK_RESET);
+
+    for (int index = 0; index < 4; index++)
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        members[partition][index] = add_connection(partition, 48 + index, PSN_MOD - 32);
+        for (int rank = 0; rank < LENGTH; rank++) begin
+          psn = (PSN_MOD - 32 + rank) & (PSN_MOD - 1);
+          offer(new_descriptor(members[partition][index], psn), EXPECT_RELEASE, rank, 1'b0, 1'b0);
+        end
+      end
+    wait_drain(600, "in-order streams across the psn wrap");
+
+    for (int index = 0; index < 4; index++)
+      for (int partition = 0; partition < PARTITIONS; partition++)
+        if (released_count[members[partition][index]] != LENGTH)
+          fail($sformatf("partition %0d connection %0d released %0d of %0d across the psn wrap",
+                         partition, members[partition][index],
+                         released_count[members[partition][index]], LENGTH));
+    expect_counters(0, 0, 0, 4 * PARTITIONS);
   endtask
 
   task automatic test_random();
