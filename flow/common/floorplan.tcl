@@ -19,7 +19,9 @@ source flow/$::env(FLOW_LEVEL)/pins.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitchY]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -38,9 +40,18 @@ foreach inst $macros {
     puts "macro $name lies outside the core"
     incr macro_faults
   }
-  if {([$box xMin] - [$core xMin]) % $site_width != 0 || [$box yMin] % $m4_pitch != 0} {
-    puts "macro $name is off grid at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
+  if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+    puts "macro $name is off the site grid at [ord::dbu_to_microns [$box xMin]] um"
     incr macro_faults
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+      puts "macro $name has [[$iterm getMTerm] getName] off the M4 tracks"
+      incr macro_faults
+      break
+    }
   }
   foreach other $macros {
     set other_box [$other getBBox]

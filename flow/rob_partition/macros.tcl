@@ -78,6 +78,32 @@ foreach group $groups {
 }
 puts [format "macro channels %.3f um wide" $channel]
 
+# pins on the M4 tracks
+# Flipped north to south, every signal pin of the macros lay half an M4 pitch off the
+# tracks (DRT-0418 on each), and the detailed router stopped on 12 of them (DRT-0255,
+# runs/r25). Each macro is raised by what puts its pins on the tracks, less than a pitch.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set raise [expr {($track_pitch - ($pin_y - $track_origin) % $track_pitch) % $track_pitch}]
+  if {$raise == 0} continue
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $raise}]
+  $inst setPlacementStatus $status
+  puts [format "%s raised by %d nm onto the M4 tracks" [$inst getName] $raise]
+}
+
 # channel feet
 # Soft blockages keep global placement out of the lower three quarters of each
 # channel, which holds only the write, address and clock pins of the flipped
