@@ -85,6 +85,15 @@ partition, mend, 99.36 um  global placement -76.7         -46.89                
 partition, mend, 99.36 um  placement        -13.5         -0.01                          53,058     r22
 partition, mend, 99.36 um  clock tree       -15.4         -0.03     -10.6                64,790     r22
 partition, mend, 99.36 um  global route     stopped                           1,443                 r22
+partition, f167bc5, 0.70   global route     -365.5        -48.0               42                    r24
+partition, f542464, 0.62   global placement -35.4         -6.50                          51,872     r25
+partition, f542464, 0.62   placement        -18.3         -0.02                          52,805     r25
+partition, f542464, 0.62   clock tree       -30.2         -0.03     -5.1                 64,237     r25
+partition, f542464, 0.62   global route     -20.1         -0.17     -14.4     0          65,911     r25
+partition, f542464, 0.62   detailed route   stopped                                                 r25
+top, on r24's trial tree   placement        -112.8        -12.68                         51,298     r25
+top, on r24's trial tree   clock tree       -289.7        -29.67                         58,134     r25
+top, on r24's trial tree   global route     -301.0        -57.31              1,000      58,554     r25
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -114,3 +123,6 @@ the placed database), or the detailed router's final marker count (DRC).
 * r20: the top routed on the views of the signed-off partition, and judged whole (``r20_top_on_r19.rst``)
 * r21: the ingress's lanes along the west margin, and VSS straps in the VDD_SW slot (``r21_top_ingress_ground.rst``)
 * r22: the mended window on a taller partition (``r22_partition_window_mend.rst``)
+* r23: flipped macros and channel feet in the partition (``r23_partition_macro_flip.rst``)
+* r24: the due read under held-back releases, and the partition laid out again (``r24_partition_due_read.rst``)
+* r25: the forced pick of the release engine, the partition to its detailed route, and macro pins on the M4 tracks (``r25_partition_forced_pick.rst``)

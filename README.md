@@ -21,21 +21,24 @@ re-bases that context instead of being returned (partition RTL of
 register of its own (`5bf4ad8`), the `func_sw_off` constraints hold each
 clamp's own register copy (`e8c9eeb`), the top flow keeps repair off the
 nets from partitions 4 to 7 to their clamps and checks isolation up to the
-final database (`b7343c4`), and a due context outside the context cache
-waits for room in the window stage instead of being dropped from the timer
-sweep's pick (`f167bc5`, the present partition RTL). The partition needs
-196.56 x 99.36 um to stay within 53% at placement (`b750162`). On that
-outline, with every macro flipped north to south and the lower three
-quarters of each macro channel kept free (runs/r23), the partition of the
-present RTL (runs/r24, flow of `99d8ea8`) places at -14.4 ps and its tree
-at -33.1 ps, but its global route ends with 42 overflow after 100 rounds,
-on the east register block and the channel mouths, and reads setup
--612.6 ps over 2,101 endpoints on the routed estimates before repair: the
-route detours port and bank-read nets around the congestion. Its setup
-repair ended at -365.5 ps and its hold repair had not ended when these
-figures were written, so the partition has no
-detailed route, and the top (built on views of r22's tree stage, runs/r23
-and r24) ended its final stage at -357.2 ps with 11,057 router markers.
+final database (`b7343c4`), a due context outside the context cache waits
+for room in the window stage instead of being dropped from the timer
+sweep's pick (`f167bc5`), and once its pick has waited 64 cycles the
+release engine takes it whatever cached contexts are ready (`f542464`, the
+present partition RTL). The partition needs 196.56 x 99.36 um to stay
+within 53% at placement (`b750162`). On that outline, with every macro
+flipped north to south and the lower three quarters of each macro channel
+kept free (runs/r23), at placement density 0.62, the partition of the
+present RTL (runs/r25, flow of `5424aa8`) places at -18.3 ps, builds its
+tree at -30.2 ps and ends its global route without overflow at -20.1 ps
+and hold -14.4 ps. Its detailed route
+stopped in the first pass on macro pins that the flip had put half an M4
+pitch off the tracks (DRT-0255). The floorplan now raises the macros onto
+the tracks (`298f81e`); the global route's database with the macros raised
+in place routed past that point, but the partition's layout on the new
+floorplan has not been run. The top (runs/r25, flow of `167b3b4`, on views of
+the tree stage of r24's density trial) ends its global route with 1,000
+overflow at -301.0 ps.
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -47,7 +50,12 @@ open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r24 come from the
+Figures are from the runs recorded in `runs/`. Those of r25 come from the
+partition RTL of `f542464` with the flow of `5424aa8` (the tree trials and
+the raised-macro route with scripts kept in the record only), the top of
+the flow of `167b3b4`, and the bench figures from the testbench of
+`8ce5432` (seeds 1 to 3) and the mutant figures from that of `4b54e28`.
+Those of r24 come from the
 partition RTL of `f167bc5` with the flow of `99d8ea8` and the testbench of
 `5d21fde` (bench figures of the stall run from seeds 1 to 3); its trial at
 placement density 0.62 from the flow of `f606d42`. Those of r23 come from the
@@ -85,19 +93,19 @@ is an estimate.
 | ingress rate, workload run | at least 1.0 per cycle | 1.0 | bench `+test=workload` |
 | latency of an in-order descriptor | at most 20 cycles | 17 edges to `out_valid`, so it leaves at the 18th | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
-| partition setup at placement | WNS within 5% of 833 ps | -14.4 ps on the present RTL (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r24, r22, r09 |
+| partition setup at placement | WNS within 5% of 833 ps | -18.3 ps on the present RTL (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
 | partition setup and hold, routed and extracted | 0 at SS and FF | met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r21, r20, r17, r12), flat timing (r20, r12) |
-| partition size | about 24,000 instances | 48,016 cells at synthesis (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r24, r22, r08, r09 |
+| partition size | about 24,000 instances | 47,432 cells at synthesis (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
 | SLVT share | at most 35% | 12.1% in the routed partition of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 18 of 20 on the mended RTL (CI run on `285b74a`; survivors listed below); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 18 of 20 on the RTL of `f542464` with the bench of `4b54e28` (survivors listed below; 25 of 30 with the bench of `8ce5432`); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants` |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run) | runs/r10, r12, r13, r15, r17, r20, r21 |
@@ -207,18 +215,16 @@ Closed:
 Open (each miss has a row in `signoff/pending`, with its figure):
 
 - No layout of the present RTL has been routed, so no sign-off run stands
-  for it. The partition's global route of r24 ends with 42 overflow and
-  setup -612.6 ps before repair, where the route detours the port and
-  bank-read nets around the congested east register block and rows near
-  the north edge (a 12 um net from the inverter after `rl_data[88]_reg`
-  to its port buffer was routed about 100 um, through y = 50 um, on r23's
-  tree); setup repair on that route ended at -365.5 ps over 1,910
-  endpoints, and hold repair (from -201.6 ps) had not ended when these
-  figures were written. At a placement density of 0.62
-  (against 0.70) the same floorplan's global route ends without overflow
-  and reads -107.8 ps before repair (runs/r24), so that density is
-  committed and the partition's layout starts again from global
-  placement. Rows
+  for it (runs/r25). The partition's global route ends without overflow at
+  -20.1 ps, but its hold repair took 105 minutes: the tree builder's macro
+  tree reaches the banks about 114 ps after the registers on the global
+  route's estimates (52 ps on the tree stage's), through two long wires of
+  that tree, and the banks' 50 ps hold time then asks delay of every write
+  data path. Two trials of the tree (delay buffer derate, smaller macro
+  clusters) did not mend it. The detailed route stopped on macro pins off
+  the M4 tracks, which `298f81e` mends in the floorplan; the layout must
+  restart from the floorplan, then route, hold buffer stage, ECO, final,
+  views, the top on those views, and sign-off at both levels. Rows
   `rob_partition:routing` and `pollux_rob:levels` in `signoff/pending`
   carry this. The checks that need a routed database (the tree, route, ECO
   and final stages' isolation checks, flat timing, the scan shift and
@@ -227,6 +233,9 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   below is of the earlier RTL. `flow/pollux_rob/power_sources.toml` was
   written for the die of 328.32 um height and is written again by the
   top's grid stage (`make power-sources`).
+- The partition's hold buffer stage routes the whole partition again in
+  detail when any port path takes a buffer (111 minutes in r19); with no
+  buffer it now keeps the first route (`5424aa8`), which has not yet run.
 - The mended skip and re-base logic lengthens paths from the window
   stage's pointer register: a synthesis netlist with ideal wires read 955
   to 1,184 ps on them against 694 to 857 ps before, and the partition
@@ -234,11 +243,18 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   (global placement -46.2 ps, placement +9.0 ps). A rework that shortened
   those paths on the synthesis netlist placed worse (-86.2 ps, TNS -63 ns
   at global placement) and was withdrawn (commit `0bba553`).
-- The top's mutant check on the mended RTL passes its bar (26 of 30, 18 of
-  20 in control logic). The survivor new since the mend (`rob_context.sv`
-  142, `psn == head` stuck at 1) now fails the `latency` run in a run of the
-  sign-off's mutated netlist; the full mutant check has not been run on that
-  bench.
+- The top's mutant check passes its bar with one to spare only when the
+  latency run ends with in-order bursts across the PSN wrap (`4b54e28`):
+  the release engine's change of `f542464` moved the random run's timing so
+  that it no longer reached a mutant of the window offset's adder (PSN bit
+  21 in cache entry 1 of partition 7), which that burst now catches. Four
+  survivors remain: the ready clear at the end of a state fetch and the
+  pending-write buffer's second lookup (both timing only), the table's
+  allocated check in the first lookup cycle (redundant with the pending
+  invalidate), and the banks' data-stage guard on freeing, which needs a
+  free with the partition's release credits exhausted and a new connection
+  in the freed context before the descriptor leaves (not reached in about
+  1,500 trials).
 - A write that a short core reset meets before the APB side withdraws its
   request is carried out once more after the reset (a write of the
   SOFT_RESET register among them); this is the access that the master
