@@ -121,8 +121,10 @@ r19 had the macros unflipped.
 
 Raised in place on the global route's database (24 nm, 8 nm for the
 register file, with no other change), the macros put every pin on the
-tracks, the warnings went, and the first pass ran past the point of the
-stop without DRT-0255. The floorplan now raises each macro onto the tracks
+tracks, the warnings went, and the first pass ended without DRT-0255 after
+37.6 minutes with 16,297 markers (r19's first pass: 26,192). That route was
+stopped in its second pass to free the machine, since its database cannot
+be rebuilt from the committed flow. The floorplan now raises each macro onto the tracks
 and its macro check tests the pins (``298f81e``); that check fails on the
 previous placement with seven faults. A layout of this floorplan was not
 run in this record.

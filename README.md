@@ -35,7 +35,7 @@ and hold -14.4 ps. Its detailed route
 stopped in the first pass on macro pins that the flip had put half an M4
 pitch off the tracks (DRT-0255). The floorplan now raises the macros onto
 the tracks (`298f81e`); the global route's database with the macros raised
-in place routed past that point, but the partition's layout on the new
+in place ended the router's first pass without that stop, but the partition's layout on the new
 floorplan has not been run. The top (runs/r25, flow of `167b3b4`, on views of
 the tree stage of r24's density trial) ends its global route with 1,000
 overflow at -301.0 ps.
