@@ -109,8 +109,11 @@ for 12 pins of four macros::
 
 The pins are the clock, write data, mask and read data pins of table way 0,
 bank 1 and the context register file. A second start with the gcell grid
-shifted by half a gcell (285 nm), which moved every worker box, stopped on
-the same macros' pins, so the worker edges are not the cause. The router
+shifted by half a gcell (285 nm, ``scripts/trials/route_gcell_shift.tcl``),
+which moved every worker box, stopped on
+the same macros' pins, so the worker edges are not the cause. (The script
+repeats that run's commands with the shift taken from the grid; it was not
+run again.) The router
 had also warned that no pin of any macro lies on the routing grid (DRT-0418
 for 832 pins of the tables and banks, DRT-0419 for the 208 of the
 register file). The macro origins sit on the M4 pitch (48 nm), but the M4
@@ -120,7 +123,9 @@ Most pins were still reached off the grid. The routed partitions of r09 to
 r19 had the macros unflipped.
 
 Raised in place on the global route's database (24 nm, 8 nm for the
-register file, with no other change), the macros put every pin on the
+register file, with no other change, by
+``scripts/trials/raise_macros_in_place.tcl``, then the route stage's own
+script), the macros put every pin on the
 tracks, the warnings went, and the first pass ended without DRT-0255 after
 37.6 minutes with 16,297 markers (r19's first pass: 26,192). That route was
 stopped in its second pass to free the machine, since its database cannot

@@ -51,8 +51,9 @@ open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures are from the runs recorded in `runs/`. Those of r25 come from the
-partition RTL of `f542464` with the flow of `5424aa8` (the tree trials and
-the raised-macro route with scripts kept in the record only), the top of
+partition RTL of `f542464` with the flow of `5424aa8` (its trials by the
+scripts in `scripts/trials`, outside the build and CI, and the tree
+settings that the record names), the top of
 the flow of `167b3b4`, and the bench figures from the testbench of
 `8ce5432` (seeds 1 to 3) and the mutant figures from that of `4b54e28`.
 Those of r24 come from the
