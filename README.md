@@ -184,8 +184,10 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: 29.3 minutes on `d587e48`, beside three layout runs (25.9
-  minutes on `ded1265` with the machine otherwise idle).
+  checkout: 40.0 minutes on `3792bd2`, beside three layout runs (the top's
+  mutants 26 of 30 and 18 of 20 in 1,568 s; 25.9 minutes on `ded1265` with
+  the machine otherwise idle). The commits after it change the run record,
+  the README, the pending rows and the trial scripts only.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -264,11 +266,12 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   add a load to a marked net from partitions 4 to 7; the stage's
   isolation check would then stop the flow, but the mark does not prevent
   it.
-- `make -j5 ci` takes 29.3 minutes (`d587e48`, beside layout runs)
+- `make -j5 ci` takes 40.0 minutes (`3792bd2`, beside three layout runs)
   against the 20-minute aim (about 12 minutes at `d289cd9`): the mutant
   check repeats the overrun and backpressure runs, which now carry the
-  gap-skip, burst-loss and stall-expiry trials, for every mutant (1,356 s
-  on `d587e48`).
+  gap-skip, burst-loss, stall-expiry and reorder-expiry trials, and the
+  latency run with its bursts across the PSN wrap, for every mutant
+  (1,568 s on `3792bd2`).
 - The expiry bound of 97 cycles for a lone due context was measured at 96
   with full load into the gap's own partition, and 5 of those cycles are
   not itemised in its derivation. While the outputs hold a partition's
