@@ -165,8 +165,10 @@ and 200 rows (``167b3b4``)::
    [ERROR DPL-0017] cannot place instance u_row_centre.g_port\[2\].u_rl_buffer.g_entry\[7\].stored\[109\]_reg.
    detailed placement: 55 joined cells left their groups, reach 2000 sites and 200 rows
 
-The detailed route was running its first pass (13,325 markers at 40%) when
-this record was written.
+The detailed route was killed by the kernel for lack of memory 30 minutes
+into its first pass, at 40% with 13,325 markers (22.6 GB), while the
+partition's trial route (19 GB) and a CI run shared the machine's 47 GB.
+Two such routes do not fit beside each other with CI.
 
 Not run
 -------
