@@ -18,6 +18,17 @@ if {[info exists route_overflow_limit]} {
 } else {
   set route_congestion {}
 }
+# A level may route its clock nets without the tree's non-default rules (route_clock_ndr 0).
+if {[info exists route_clock_ndr] && !$route_clock_ndr} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "global route: non-default rule taken off $cleared clock nets"
+}
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report {*}$route_congestion
 if {[info exists route_overflow_limit]} {

@@ -16,6 +16,10 @@ set clock_cluster_diameter 30
 # mended window RTL the global route ended at 42 after its 100 rounds, all on the east
 # register block and the channel mouths (runs/r24).
 set route_overflow_limit 100
+# On the floorplan with the macros raised onto the M4 tracks, the incremental route after the slew
+# repair stopped on GRT-0183 (heap underflow in the 3D maze route) with the tree's double-spaced
+# rules on 135 clock nets, so the clock nets are routed without them.
+set route_clock_ndr 0
 
 # repair after the tree
 # The hold margin covers what hold loses between the global route's estimates
