@@ -136,6 +136,21 @@ run in this record.
 
 .. image:: img/rob_partition_r25_7_route_global.png
 
+The new floorplan
+-----------------
+
+The partition of ``f542464`` was started again on the floorplan of
+``298f81e`` (every macro pin on the M4 tracks; the router's pin access
+reports no macro without access points): global placement -67.7 ps
+(-1.39 ns), placement -15.6 ps, tree -28.2 ps, 64,303 cells. Its global
+route ended without overflow, but the incremental route after the slew
+repair stopped on GRT-0183 (heap underflow in the 3D maze route, on a new
+buffer net). With the tree's non-default rules taken off the 135 clock nets
+before the first global route (``route_clock_ndr 0``, the top's own
+practice), the stage passed that route and read setup -39.7 ps over 1,240
+endpoints before repair. The stage was still repairing when this record was
+written.
+
 The top
 -------
 

@@ -35,8 +35,11 @@ and hold -14.4 ps. Its detailed route
 stopped in the first pass on macro pins that the flip had put half an M4
 pitch off the tracks (DRT-0255). The floorplan now raises the macros onto
 the tracks (`298f81e`); the global route's database with the macros raised
-in place ended the router's first pass without that stop, but the partition's layout on the new
-floorplan has not been run. The top (runs/r25, flow of `167b3b4`, on views of
+in place ended the router's first pass without that stop. On the new
+floorplan, with the clock nets routed without their non-default rules
+(`ecfc3e9`, which mends a GRT-0183 stop), the partition reached its global
+route's repair without overflow (setup -39.7 ps before repair); it has not
+been routed in detail. The top (runs/r25, flow of `167b3b4`, on views of
 the tree stage of r24's density trial) ends its global route with 1,000
 overflow at -301.0 ps.
 
@@ -53,8 +56,9 @@ open items are listed below and in `signoff/pending`.
 Figures are from the runs recorded in `runs/`. Those of r25 come from the
 partition RTL of `f542464` with the flow of `5424aa8` (its trials by the
 scripts in `scripts/trials`, outside the build and CI, and the tree
-settings that the record names), the top of
-the flow of `167b3b4`, and the bench figures from the testbench of
+settings that the record names), the run on the
+new floorplan from the flow of `298f81e` to its tree and of `ecfc3e9` for
+its global route, the top of the flow of `167b3b4`, and the bench figures from the testbench of
 `8ce5432` (seeds 1 to 3) and the mutant figures from that of `4b54e28`.
 Those of r24 come from the
 partition RTL of `f167bc5` with the flow of `99d8ea8` and the testbench of
