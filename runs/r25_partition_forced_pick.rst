@@ -149,7 +149,9 @@ buffer net). With the tree's non-default rules taken off the 135 clock nets
 before the first global route (``route_clock_ndr 0``, the top's own
 practice), the stage passed that route and read setup -39.7 ps over 1,240
 endpoints before repair. The stage was still repairing when this record was
-written.
+written. The tree stage on the new floorplan:
+
+.. image:: img/rob_partition_r25_raised_6_cts.png
 
 The top
 -------
@@ -183,7 +185,10 @@ and 200 rows (``167b3b4``)::
 The detailed route was killed by the kernel for lack of memory 30 minutes
 into its first pass, at 40% with 13,325 markers (22.6 GB), while the
 partition's trial route (19 GB) and a CI run shared the machine's 47 GB.
-Two such routes do not fit beside each other with CI.
+Two such routes do not fit beside each other with CI. The top's global
+route (the partitions as blocks, the keep-out at the south centre):
+
+.. image:: img/pollux_rob_r25_7_route_global.png
 
 Not run
 -------
