@@ -129,6 +129,9 @@ module rob_partition
   logic [CACHE_ENTRIES-1:0]                   ready_clear_entry;
   logic                                       context_ready_clear;
   logic [CONTEXT_BITS-1:0]                    context_ready_clear_context;
+  logic                                       requeue;
+  logic                                       context_requeue;
+  logic [CONTEXT_BITS-1:0]                    context_requeue_context;
   logic                                       forward;
   logic                                       forward_no_context;
   logic [CONTEXT_BITS-1:0]                    forward_context;
@@ -295,8 +298,8 @@ module rob_partition
     .engine_head_skip(engine_head_skip),
     .engine_skip_slot(engine_skip_slot),
     .engine_skip_wrap(engine_skip_wrap),
-    .ready_set(gap_close),
-    .ready_set_entry(window_head_entry),
+    .ready_set(gap_close || requeue),
+    .ready_set_entry((gap_close ? window_head_entry : '0) | (requeue ? engine_entry : '0)),
     .ready_clear(ready_clear),
     .ready_clear_entry(ready_clear_entry),
     .drop(free),
@@ -439,6 +442,8 @@ module rob_partition
     .engine_gap_value(engine_gap_value),
     .ready_clear(context_ready_clear),
     .ready_clear_context(context_ready_clear_context),
+    .requeue(context_requeue),
+    .requeue_context(context_requeue_context),
     .free(free),
     .ready(context_ready),
     .gap_expired(gap_expired),
@@ -509,6 +514,9 @@ module rob_partition
     .ready_clear_entry(ready_clear_entry),
     .context_ready_clear(context_ready_clear),
     .context_ready_clear_context(context_ready_clear_context),
+    .requeue(requeue),
+    .context_requeue(context_requeue),
+    .context_requeue_context(context_requeue_context),
     .free(free),
     .gap_skipped(gap_skipped)
   );

@@ -68,6 +68,9 @@ module rob_release
   output logic [CACHE_ENTRIES-1:0]                   ready_clear_entry,
   output logic                                       context_ready_clear,
   output logic [CONTEXT_BITS-1:0]                    context_ready_clear_context,
+  output logic                                       requeue,
+  output logic                                       context_requeue,
+  output logic [CONTEXT_BITS-1:0]                    context_requeue_context,
   output logic                                       free,
   output logic                                       gap_skipped
 );
@@ -82,6 +85,8 @@ module rob_release
 
   state_t                      state;
   logic [WAIT_BITS-1:0]        wait_cycles;
+  logic                        overdue;
+  logic                        held_forced;
   logic                        forced;
 
   logic [CACHE_ENTRIES-1:0]    ready_entries;
@@ -91,6 +96,10 @@ module rob_release
   logic                        drop_pick;
   logic                        pick_fetch;
   logic                        pick_blocked;
+  logic                        pick_forced;
+  logic                        pick_live;
+  logic                        pick_in_service;
+  logic                        cut;
   logic                        take;
   logic [CONTEXT_BITS-1:0]     wanted_context;
   logic [SET_BITS-1:0]         wanted_set;
@@ -143,14 +152,16 @@ module rob_release
   // next context: a cached one with its head slot filled, or the scheduler's pick.
   // An uncached pick waits for a context-stage slot while the window stage is full
   // with its oldest arrival waiting for room downstream. After 64 cycles the pick is
-  // forced: the engine leaves its cached contexts at the end of the present run and
-  // takes it, and the fetch holds the first lookup stage so that the window stage
-  // drains. While the full window stage's oldest arrival waits for this engine
-  // (fetch_yield), a fetch would stall the engine that the arrival waits for, so the
-  // engine serves its cached contexts meanwhile and the pick stays pending; a fetch
-  // given up in the second lookup cycle (fetch_drop) is tried again. The pick counts
-  // as taken once its context is in service; only a pick whose context has been
-  // freed is dropped.
+  // forced: the engine cuts the present run after its next slot and takes the pick,
+  // and a fetch holds the first lookup stage so that the window stage drains. A run
+  // whose source stays ahead of its head never ends by itself, hence the cut; the
+  // context cut off keeps its ready bits and is served again. While the full window
+  // stage's oldest arrival waits for this engine (fetch_yield), a fetch would stall
+  // the engine that the arrival waits for, so the engine serves its cached contexts
+  // meanwhile and the pick stays pending; a fetch given up in the second lookup
+  // cycle (fetch_drop) is tried again. The pick counts as taken once its context is
+  // in service, however it got there; only a pick whose context has been freed is
+  // dropped.
   assign ready_entries = (cache_ready | skip_request) & cache_valid & ~(active ? service_entry : '0);
   assign ready_choice = first_entry(ready_entries);
 
@@ -160,14 +171,19 @@ module rob_release
     end
   end
 
-  assign forced = wait_cycles[WAIT_BITS-1];
+  assign overdue = wait_cycles[WAIT_BITS-1];
+  assign forced = overdue || held_forced;
   assign pick_fetch = (pick_entry == '0) && allocated[pick_context];
   assign pick_blocked = pick_fetch && fetch_yield;
+  assign pick_forced = pick_valid && forced && !pick_blocked;
+  assign pick_live = (pick_entry != '0) || allocated[pick_context];
+  assign pick_in_service = active && pick_valid && (pick_context == service_context);
   assign take_pick = (state == IDLE) && pick_valid && (forced || ready_entries == '0);
   assign fetch_context = pick_context;
   assign fetch_request = take_pick && pick_fetch && !fetch_yield;
   assign drop_pick = take_pick && (pick_entry == '0) && !allocated[pick_context];
-  assign pick_taken = (take_pick && ((pick_entry != '0) || drop_pick)) || (state == FETCH && fetch_done);
+  assign pick_taken = (take_pick && ((pick_entry != '0) || drop_pick)) || (state == FETCH && fetch_done)
+                      || pick_in_service || (active && pick_forced && take);
 
   // the victim of a context-stage fill avoids the wanted entry where it can,
   // and the engine takes the entry only if the victim did not have to use it
@@ -176,11 +192,11 @@ module rob_release
     if (state == IDLE) begin
       wanted = (take_pick && !pick_blocked) ? pick_entry : ready_choice;
     end else if (state == ACTIVE) begin
-      wanted = (pick_valid && forced && !pick_blocked) ? '0 : ready_choice;
+      wanted = !pick_forced ? ready_choice : pick_in_service ? '0 : pick_entry;
     end
   end
 
-  assign take = (wanted != '0) && !wanted_taken && (state == IDLE || (active && (run_end || last_go)));
+  assign take = (wanted != '0) && !wanted_taken && (state == IDLE || (active && (run_end || last_go || cut)));
 
   always_comb begin
     wanted_context = '0;
@@ -206,16 +222,23 @@ module rob_release
     end
   end
 
-  // a pick that waits 64 cycles for a free context-stage slot forces one; the forced
-  // state then stays while contexts are due on their timers, because one forced read
-  // every 64 cycles cannot keep up with many contexts that expire on the same tick
+  // a pick that waits 64 cycles is forced; the forced state then stays while contexts
+  // are due on their timers, because one forced read every 64 cycles cannot keep up
+  // with many contexts that expire on the same tick. Only a pick that has waited 64
+  // cycles itself cuts a run, so that a sweep does not cut every run after one slot.
+  always_ff @(posedge clk) begin
+    if (!reset_n || !pick_valid || pick_taken) begin
+      wait_cycles <= '0;
+    end else if (!overdue) begin
+      wait_cycles <= wait_cycles + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      wait_cycles <= '0;
-    end else if ((!pick_valid || pick_taken) && !(forced && sweep_urgent)) begin
-      wait_cycles <= '0;
-    end else if (!forced) begin
-      wait_cycles <= wait_cycles + 1'b1;
+      held_forced <= 1'b0;
+    end else begin
+      held_forced <= forced && (sweep_urgent || (pick_valid && !pick_taken));
     end
   end
 
@@ -255,6 +278,10 @@ module rob_release
   // switch costs no cycle; a gap that is already due is skipped before leaving
   assign last_go = go && !next_held && !(expired && others_held);
 
+  // a forced pick cuts a run that would go on; a due skip or flush finishes first
+  assign cut = active && head_held && !expired && pick_forced && overdue && pick_live && !pick_in_service;
+  assign requeue = cut && (!go || next_held);
+
   assign read_request = active && go;
   assign read_bank = head_slot[BANK_SEL_BITS-1:0];
   assign read_address = {service_context, head_slot[BANK_SEL_BITS+1:BANK_SEL_BITS]};
@@ -263,7 +290,7 @@ module rob_release
   assign clear_index = head_slot;
   assign head_write = active && (go || skip);
   assign gap_write = active && (go || run_end);
-  assign gap_value = (run_end && anything_held) || (last_go && take && others_held);
+  assign gap_value = (run_end && anything_held) || (go && !next_held && others_held && ((last_go && take) || cut));
   assign gap_skipped = active && skip;
 
   // a skip puts the head on the first held slot after it in one step, wrapping
@@ -288,13 +315,16 @@ module rob_release
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       context_ready_clear <= 1'b0;
+      context_requeue <= 1'b0;
     end else begin
       context_ready_clear <= ready_clear;
+      context_requeue <= requeue;
     end
   end
 
   always_ff @(posedge clk) begin
     context_ready_clear_context <= take ? wanted_context : service_context;
+    context_requeue_context <= service_context;
   end
 
   always_ff @(posedge clk) begin
@@ -317,7 +347,7 @@ module rob_release
           end
         end
         ACTIVE: begin
-          if (run_end && !take) begin
+          if ((run_end || cut) && !take) begin
             state <= IDLE;
           end
         end

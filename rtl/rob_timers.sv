@@ -24,6 +24,8 @@ module rob_timers
   input  logic                    engine_gap_value,
   input  logic                    ready_clear,
   input  logic [CONTEXT_BITS-1:0] ready_clear_context,
+  input  logic                    requeue,
+  input  logic [CONTEXT_BITS-1:0] requeue_context,
   input  logic                    free,
 
   output logic [CONTEXTS-1:0]     ready,
@@ -44,6 +46,7 @@ module rob_timers
   logic [CONTEXTS-1:0]         window_onehot;
   logic [CONTEXTS-1:0]         engine_onehot;
   logic [CONTEXTS-1:0]         ready_clear_onehot;
+  logic [CONTEXTS-1:0]         requeue_onehot;
   logic [CONTEXTS-1:0]         head_moved;
   logic [CONTEXTS-1:0]         gap_opening;
   logic [CONTEXTS-1:0]         freed;
@@ -87,6 +90,7 @@ module rob_timers
       window_onehot[c] = (window_context == CONTEXT_BITS'(c));
       engine_onehot[c] = (engine_context == CONTEXT_BITS'(c));
       ready_clear_onehot[c] = ready_clear && (ready_clear_context == CONTEXT_BITS'(c));
+      requeue_onehot[c] = requeue && (requeue_context == CONTEXT_BITS'(c));
     end
     head_moved = (window_head_moved ? window_onehot : '0) | (engine_head_moved ? engine_onehot : '0);
     gap_opening = (window_gap_open ? window_onehot : '0) | (engine_gap_write && engine_gap_value ? engine_onehot : '0);
@@ -118,7 +122,7 @@ module rob_timers
       idle_age <= '0;
     end else begin
       gap_open <= gap_open_next;
-      ready <= (ready & ~ready_clear_onehot & ~freed) | (window_gap_close ? window_onehot : '0);
+      ready <= (ready & ~ready_clear_onehot & ~freed) | (window_gap_close ? window_onehot : '0) | requeue_onehot;
       for (int c = 0; c < CONTEXTS; c++) begin
         if (freed[c] || head_moved[c] || (gap_opening[c] && !gap_open[c])) begin
           gap_age[c] <= '0;
