@@ -1,7 +1,7 @@
 flow_previous_goal := $(.DEFAULT_GOAL)
 
 # four threads a stage, so that two partition trials or a trial and the top run side by side
-override FLOW_THREADS := 4
+FLOW_THREADS ?= 4
 # A stage reruns when the content of its inputs changes. Its stamp holds their
 # hashes and is rewritten only on a change, so make compares the stage output
 # with the stamp's date alone.
