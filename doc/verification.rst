@@ -137,10 +137,14 @@ order check. Seed 1 marks none and seed 2 marks two.
 ``+trace`` prints every transfer. ``+test=case +case=FILE`` runs a single case
 file.
 
-``+stall_expiry`` is taken by the backpressure run only, which then ends with
-the stall phase described under Runs. ``+test=stall_expiry`` runs that phase
-alone, on a block fresh from reset. The phase rides on an existing run because
-the sign-off bench takes at most twelve runs.
+``+stall_expiry``, ``+reorder_expiry`` and ``+stream_expiry`` add the lone
+gap phases described under Runs to the backpressure run, which then ends with
+them in that order. ``+test=stall_expiry``, ``+test=reorder_expiry`` and
+``+test=stream_expiry`` run that phase on a block fresh from reset, with any
+other phase that a plusarg asks for, in the same order. The phases ride on
+existing runs because the sign-off bench takes at most twelve runs. Each phase
+after another is checked against the counters read once every partition is
+empty again.
 
 ``+masked`` is taken by the workload run only, for the power analysis with
 ``VDD_SW`` off, and no entry of ``plusargs`` uses it. The run then powers
@@ -214,7 +218,8 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        them for the APB reads),
        and 40 new connections must then find the contexts freed by age.
      - DR-5, DR-8, DR-11
-   * - ``+test=backpressure`` ``+stall_expiry``
+   * - ``+test=backpressure`` ``+stall_expiry`` ``+reorder_expiry``
+       ``+stream_expiry``
      - In-order streams held by ``out_ready`` (40 descriptors to one connection
        for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
        send PSN 0 after 1 to 15, so that they are stored and wait beyond the
@@ -236,8 +241,23 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        before the load stops, and at least one other descriptor of its
        partition must leave after it during the load. No cycle bound is
        checked, because the interface specification gives none while the
-       outputs hold releases back. GAP_SKIPS must rise by six.
-     - DR-1, case 1, gap expiry under backpressure
+       outputs hold releases back. GAP_SKIPS must rise by six. The reorder
+       phase repeats this at TICK_PERIOD 94 for 5,390 cycles with swapped PSN
+       pairs (1, 0, 3, 2 and so on), with the lone gaps at cycles 378, 863,
+       1,230, 1,756, 2,217 and 2,620 in partitions 0, 3, 1, 6, 6 and 7. The
+       stream phase loads a single partition with one connection that sends
+       swapped pairs, one descriptor a cycle, so that its context always has a
+       run for the release engine, and three new connections of that partition
+       send PSN 1 alone. With both outputs ready, at TICK_PERIOD 115 in
+       partition 5 for 3,582 cycles with the lone gaps at cycles 462, 1,109
+       and 1,642, each PSN 1 must leave between two tick periods and three
+       tick periods plus 97 cycles after it entered (plus 6 for the second and
+       third, because the previous gap's context can come due for freeing
+       with them). Then, at
+       TICK_PERIOD 88 in partition 2 for 2,659 cycles with ``out_ready`` at
+       90% and the lone gaps at cycles 354, 753 and 1,223, the checks are
+       those of the stall phase. GAP_SKIPS must rise by three each time.
+     - DR-1, case 1, gap expiry under backpressure and beside a busy context
    * - ``+test=resets``
      - Core reset in mid-traffic with an APB read in flight and a descriptor
        offered during it: the read completes with the old or the reset
@@ -330,22 +350,25 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
 Printed figures
 ---------------
 
-=================== =====================================================================================
-Figure              Meaning
-=================== =====================================================================================
-ingress_rate        accepted descriptors per cycle over rounds 2 to 9 of the workload
-window_start_ns     start of that window, for the power analysis
-window_end_ns       end of that window
-cycles              cycles of the workload run
-latency_max         largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
-burst_rate          arrivals per cycle into one partition before the first age tick, lowest of three
-burst_rate_overall  arrivals per cycle over a whole burst, reads for due contexts included
-gap_expiry_cycles   cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest
-stall_expiry_cycles edges from the ``in_*`` to the ``out_*`` transfer of a lone PSN 1 in the stall
-                    phase, less three tick periods, longest of six
-random_*            descriptors, lost PSNs, repeats, descriptors of either fate and gap
-                    skips of a random run
-=================== =====================================================================================
+========================== =====================================================================================
+Figure                     Meaning
+========================== =====================================================================================
+ingress_rate               accepted descriptors per cycle over rounds 2 to 9 of the workload
+window_start_ns            start of that window, for the power analysis
+window_end_ns              end of that window
+cycles                     cycles of the workload run
+latency_max                largest count of ``clk`` edges from an ``in_*`` transfer to the rise of ``out_valid``
+burst_rate                 arrivals per cycle into one partition before the first age tick, lowest of three
+burst_rate_overall         arrivals per cycle over a whole burst, reads for due contexts included
+gap_expiry_cycles          cycles from the arrival behind a lost PSN to the skip seen on GAP_SKIPS, longest
+stall_expiry_cycles        edges from the ``in_*`` to the ``out_*`` transfer of a lone PSN 1 in the stall
+                           phase, less three tick periods, longest of six
+reorder_expiry_cycles      the same for the reorder phase
+stream_expiry_cycles       the same for the stream phase with the outputs ready, longest of three
+stream_stall_expiry_cycles the same with ``out_ready`` at 90%, longest of three
+random_*                   descriptors, lost PSNs, repeats, descriptors of either fate and gap
+                           skips of a random run
+========================== =====================================================================================
 
 Not covered
 -----------

@@ -2327,6 +2327,25 @@ module pollux_rob_tb;
   localparam int REORDER_GAP_CYCLE [LONE_GAPS] = '{378, 863, 1230, 1756, 2217, 2620};
   localparam int REORDER_GAP_PARTITION [LONE_GAPS] = '{0, 3, 1, 6, 6, 7};
 
+  // The stream phase loads one partition with a single connection sending swapped pairs, so
+  // that the release engine always has a run of that context to release, and three lone gaps
+  // of the same partition must expire beside it. With the outputs ready each PSN 1 must leave
+  // within the cycle bound for a due context, and with out_ready at 90% before the load stops.
+  localparam int STREAM_GAPS = 3;
+  localparam int STREAM_TICK = 115;
+  localparam int STREAM_LOAD = 3582;
+  localparam int STREAM_PARTITION = 5;
+  localparam int STREAM_GAP_CYCLE [STREAM_GAPS] = '{462, 1109, 1642};
+  localparam int STREAM_STALL_TICK = 88;
+  localparam int STREAM_STALL_LOAD = 2659;
+  localparam int STREAM_STALL_PARTITION = 2;
+  localparam int STREAM_STALL_GAP_CYCLE [STREAM_GAPS] = '{354, 753, 1223};
+
+  // cycles past three tick periods for the only due context of a partition, and for each
+  // due context served before it that releases nothing
+  localparam int DUE_ALONE_CYCLES = 97;
+  localparam int DUE_AHEAD_CYCLES = 6;
+
   // out_* transfers of a partition's other handles at edges after start and before finish
   function automatic int partition_transfers(input int skip, input int partition,
                                              input longint start, input longint finish);
@@ -2340,45 +2359,60 @@ module pollux_rob_tb;
     return count;
   endfunction
 
+  // due_cycles below 0 checks no cycle bound
   task automatic lone_gap_expiry(input string what, input string figure, input int tick,
                                  input int load, input bit swapped,
-                                 input int gap_cycle [LONE_GAPS],
-                                 input int gap_partition [LONE_GAPS],
-                                 input int duplicates, input int overruns,
-                                 input int no_context, input int gap_skips);
+                                 input bit [PARTITIONS-1:0] load_partitions,
+                                 input int load_members, input int ready_percent,
+                                 input int gap_cycle [], input int gap_partition [],
+                                 input int due_cycles, input int duplicates,
+                                 input int overruns, input int no_context,
+                                 input int gap_skips);
     int first;
+    int count;
     int connection;
     int member;
     int sent;
     int psn;
     int gap;
-    int gap_connection [LONE_GAPS];
-    int gap_handle [LONE_GAPS];
+    int gaps;
+    int gap_connection [];
+    int gap_handle [];
     longint origin;
     longint stopped;
     longint entered;
     longint left;
     int late;
+    int limit;
     int behind;
     int measured;
     int late_longest;
+    int wrong;
     string text;
+    string problem;
+    string listed;
 
     write_tick(tick);
     first = connection_count;
-    for (int index = 0; index < 6 * PARTITIONS; index++)
-      void'(add_connection(index % PARTITIONS, 36 + index / PARTITIONS, 0));
-    for (int index = 0; index < LONE_GAPS; index++)
+    for (int index = 0; index < load_members; index++)
+      for (int partition = 0; partition < PARTITIONS; partition++)
+        if (load_partitions[partition])
+          void'(add_connection(partition, 36 + index, 0));
+    count = connection_count - first;
+    gaps = gap_cycle.size();
+    gap_connection = new[gaps];
+    gap_handle = new[gaps];
+    for (int index = 0; index < gaps; index++)
       gap_connection[index] = add_connection(gap_partition[index], 50 + index, 0);
-    out_percent = 90;
-    set_ready(READY_RANDOM, READY_HIGH, 0);
+    out_percent = ready_percent;
+    set_ready(ready_percent < 100 ? READY_RANDOM : READY_HIGH, READY_HIGH, 0);
 
     // load, with each lone gap in the slot of its cycle
     origin = cycle + 1;
     connection = 0;
     gap = 0;
     while (cycle + 1 - origin < load) begin
-      if (gap < LONE_GAPS && cycle + 1 - origin >= gap_cycle[gap]) begin
+      if (gap < gaps && cycle + 1 - origin >= gap_cycle[gap]) begin
         gap_handle[gap] = next_handle;
         offer(new_descriptor(gap_connection[gap], 1), EXPECT_RELEASE, 0, 1'b0, 1'b0);
         gap++;
@@ -2387,7 +2421,7 @@ module pollux_rob_tb;
         next_psn[first + connection] = sent + 1;
         psn = swapped ? sent ^ 1 : sent;
         offer(new_descriptor(first + connection, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
-        connection = (connection + 1) % (6 * PARTITIONS);
+        connection = (connection + 1) % count;
       end
     end
     stopped = cycle + 1;
@@ -2396,8 +2430,8 @@ module pollux_rob_tb;
     // The load can stop inside a round of odd PSNs. Those connections send their even PSN
     // now, so that no gap is left that only its expiry would close.
     if (swapped)
-      for (int index = 0; index < 6 * PARTITIONS; index++) begin
-        member = first + (connection + index) % (6 * PARTITIONS);
+      for (int index = 0; index < count; index++) begin
+        member = first + (connection + index) % count;
         if (next_psn[member] % 2 == 1) begin
           psn = next_psn[member] - 1;
           next_psn[member] = psn + 2;
@@ -2410,9 +2444,13 @@ module pollux_rob_tb;
     // edges of the in_* and out_* transfers, counted from the first of the load
     measured = 0;
     late_longest = 0;
+    wrong = 0;
+    listed = "";
     for (int index = 0; index < gap; index++) begin
       if (sent_state[gap_handle[index]] != STATE_DONE) begin
-        fail($sformatf("lone gap %0d: psn 1 (handle %0d) never left", index, gap_handle[index]));
+        note($sformatf("lone gap %0d: psn 1 (handle %0d) never left", index, gap_handle[index]));
+        wrong++;
+        listed = $sformatf("%s %0d/-", listed, sent_cycle[gap_handle[index]] - origin);
         continue;
       end
       entered = sent_cycle[gap_handle[index]];
@@ -2426,41 +2464,68 @@ module pollux_rob_tb;
       if (measured == 0 || late > late_longest)
         late_longest = late;
       measured++;
-      if (left - entered < 2 * tick)
-        fail($sformatf("lone gap %0d, partition %0d: psn 1 left %0d cycles after it entered, %s",
-                       index, gap_partition[index], left - entered,
-                       "before two tick periods"));
 
-      // no cycle bound is checked, because the interface specification (Gaps and idle
-      // contexts) gives none while the outputs hold the partition's releases back
-      if (left >= stopped)
-        fail($sformatf("lone gap %0d, partition %0d: psn 1 left at cycle %0d, %s %0d", index,
-                       gap_partition[index], left - origin,
-                       "after the load stopped at cycle", stopped - origin));
+      // The interface specification (Gaps and idle contexts) bounds the cycles only while the
+      // outputs are ready. The lone gap before this one can come due for freeing with it.
+      limit = due_cycles + (index > 0 ? DUE_AHEAD_CYCLES : 0);
+      problem = "";
+      if (left - entered < 2 * tick)
+        problem = $sformatf("left %0d cycles after it entered, before two tick periods",
+                            left - entered);
+      else if (due_cycles >= 0 && late > limit)
+        problem = $sformatf("left at cycle %0d, due by cycle %0d", left - origin,
+                            entered - origin + 3 * tick + limit);
+      else if (left >= stopped)
+        problem = $sformatf("left at cycle %0d, after the load stopped at cycle %0d",
+                            left - origin, stopped - origin);
       else if (behind == 0)
-        fail($sformatf("lone gap %0d, partition %0d: psn 1 left at cycle %0d, %s %0d", index,
-                       gap_partition[index], left - origin,
-                       "and no other descriptor of its partition left after it before cycle",
-                       stopped - origin));
+        problem = $sformatf("left at cycle %0d, %s %0d", left - origin,
+                            "and no other descriptor of its partition left after it before cycle",
+                            stopped - origin);
+      if (problem != "") begin
+        note($sformatf("lone gap %0d, partition %0d: psn 1 %s", index, gap_partition[index],
+                       problem));
+        wrong++;
+        listed = $sformatf("%s %0d/%0d", listed, entered - origin, left - origin);
+      end
     end
-    if (gap != LONE_GAPS)
-      fail($sformatf("%0d of %0d lone gaps sent", gap, LONE_GAPS));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d lone gaps wrong, c_in/c_out =%s", what, wrong, gap,
+                     listed));
+    if (gap != gaps)
+      fail($sformatf("%0d of %0d lone gaps sent", gap, gaps));
     $display("FIGURE %s %0d", figure, late_longest);
-    expect_counters(duplicates, overruns, no_context, gap_skips + LONE_GAPS);
+    expect_counters(duplicates, overruns, no_context, gap_skips + gaps);
   endtask
 
   task automatic test_stall_expiry(input int duplicates, input int overruns,
                                    input int no_context, input int gap_skips);
-    lone_gap_expiry("stall expiry", "stall_expiry_cycles", STALL_TICK, STALL_LOAD, 1'b0,
-                    STALL_GAP_CYCLE, STALL_GAP_PARTITION, duplicates, overruns, no_context,
-                    gap_skips);
+    lone_gap_expiry("stall expiry", "stall_expiry_cycles", STALL_TICK, STALL_LOAD, 1'b0, '1, 6,
+                    90, STALL_GAP_CYCLE, STALL_GAP_PARTITION, -1, duplicates, overruns,
+                    no_context, gap_skips);
   endtask
 
   task automatic test_reorder_expiry(input int duplicates, input int overruns,
                                      input int no_context, input int gap_skips);
-    lone_gap_expiry("reorder expiry", "reorder_expiry_cycles", REORDER_TICK, REORDER_LOAD,
-                    1'b1, REORDER_GAP_CYCLE, REORDER_GAP_PARTITION, duplicates, overruns,
+    lone_gap_expiry("reorder expiry", "reorder_expiry_cycles", REORDER_TICK, REORDER_LOAD, 1'b1,
+                    '1, 6, 90, REORDER_GAP_CYCLE, REORDER_GAP_PARTITION, -1, duplicates,
+                    overruns, no_context, gap_skips);
+  endtask
+
+  task automatic test_stream_expiry(input int duplicates, input int overruns,
+                                    input int no_context, input int gap_skips);
+    lone_gap_expiry("stream expiry", "stream_expiry_cycles", STREAM_TICK, STREAM_LOAD, 1'b1,
+                    1 << STREAM_PARTITION, 1, 100, STREAM_GAP_CYCLE,
+                    '{STREAM_GAPS{STREAM_PARTITION}}, DUE_ALONE_CYCLES, duplicates, overruns,
                     no_context, gap_skips);
+  endtask
+
+  task automatic test_stream_stall_expiry(input int duplicates, input int overruns,
+                                          input int no_context, input int gap_skips);
+    lone_gap_expiry("stream expiry under backpressure", "stream_stall_expiry_cycles",
+                    STREAM_STALL_TICK, STREAM_STALL_LOAD, 1'b1, 1 << STREAM_STALL_PARTITION, 1,
+                    90, STREAM_STALL_GAP_CYCLE, '{STREAM_GAPS{STREAM_STALL_PARTITION}}, -1,
+                    duplicates, overruns, no_context, gap_skips);
   endtask
 
   // counters left by the phases before, read once every partition is empty
@@ -2474,6 +2539,40 @@ module pollux_rob_tb;
     apb_read(REG_OVERRUNS, overruns);
     apb_read(REG_NO_CONTEXT, no_context);
     apb_read(REG_GAP_SKIPS, gap_skips);
+  endtask
+
+  // Lone gap phases in this order, as the test name and plusargs ask, the stream phase with
+  // the outputs ready and then under backpressure. A phase after another is checked against
+  // the counters that the run left before it.
+  task automatic expiry_phases(input string previous);
+    string names [4];
+    string phases [4];
+    logic [31:0] duplicates;
+    logic [31:0] overruns;
+    logic [31:0] no_context;
+    logic [31:0] gap_skips;
+    names = '{"stall_expiry", "reorder_expiry", "stream_expiry", "stream_expiry"};
+    phases = '{"stall expiry", "reorder expiry", "stream expiry",
+               "stream expiry under backpressure"};
+
+    // every counter is 0 after the reset
+    duplicates = 0;
+    overruns = 0;
+    no_context = 0;
+    gap_skips = 0;
+    foreach (names[index]) begin
+      if (test_name != names[index] && !$test$plusargs(names[index]))
+        continue;
+      if (previous != "")
+        settle_counters(previous, duplicates, overruns, no_context, gap_skips);
+      case (index)
+        0: test_stall_expiry(duplicates, overruns, no_context, gap_skips);
+        1: test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
+        2: test_stream_expiry(duplicates, overruns, no_context, gap_skips);
+        default: test_stream_stall_expiry(duplicates, overruns, no_context, gap_skips);
+      endcase
+      previous = phases[index];
+    end
   endtask
 
   // main sequence
@@ -2599,22 +2698,10 @@ module pollux_rob_tb;
   end
 
   initial begin : backpressure_process
-    logic [31:0] duplicates;
-    logic [31:0] overruns;
-    logic [31:0] no_context;
-    logic [31:0] gap_skips;
     @(test_start);
     if (test_name == "backpressure") begin
       run_case("tests/cases/backpressure.hex");
-      if ($test$plusargs("stall_expiry")) begin
-        settle_counters("backpressure cases", duplicates, overruns, no_context, gap_skips);
-        test_stall_expiry(duplicates, overruns, no_context, gap_skips);
-      end
-      if ($test$plusargs("reorder_expiry")) begin
-        settle_counters($test$plusargs("stall_expiry") ? "stall expiry" : "backpressure cases",
-                        duplicates, overruns, no_context, gap_skips);
-        test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
-      end
+      expiry_phases("backpressure cases");
       test_done = 1'b1;
     end
   end
@@ -2668,27 +2755,10 @@ module pollux_rob_tb;
     end
   end
 
-  initial begin : stall_expiry_process
-    logic [31:0] duplicates;
-    logic [31:0] overruns;
-    logic [31:0] no_context;
-    logic [31:0] gap_skips;
+  initial begin : expiry_process
     @(test_start);
-    if (test_name == "stall_expiry") begin
-      // every counter is 0 after the reset
-      test_stall_expiry(0, 0, 0, 0);
-      if ($test$plusargs("reorder_expiry")) begin
-        settle_counters("stall expiry", duplicates, overruns, no_context, gap_skips);
-        test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
-      end
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin : reorder_expiry_process
-    @(test_start);
-    if (test_name == "reorder_expiry") begin
-      test_reorder_expiry(0, 0, 0, 0);
+    if (test_name inside {"stall_expiry", "reorder_expiry", "stream_expiry"}) begin
+      expiry_phases("");
       test_done = 1'b1;
     end
   end
@@ -2707,7 +2777,7 @@ module pollux_rob_tb;
     @(test_start);
     if (!(test_name inside {"workload", "latency", "random", "burst", "backpressure", "resets", "power",
                             "tables", "overrun", "murphi", "apb", "stall_expiry", "reorder_expiry",
-                            "case"})) begin
+                            "stream_expiry", "case"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
