@@ -99,6 +99,7 @@ module rob_release
   logic                        pick_forced;
   logic                        pick_live;
   logic                        pick_in_service;
+  logic                        pick_coming;
   logic                        cut;
   logic                        take;
   logic [CONTEXT_BITS-1:0]     wanted_context;
@@ -178,6 +179,7 @@ module rob_release
   assign pick_forced = pick_valid && forced && !pick_blocked;
   assign pick_live = (pick_entry != '0) || allocated[pick_context];
   assign pick_in_service = active && pick_valid && (pick_context == service_context);
+  assign pick_coming = held_forced && !pick_valid;
   assign take_pick = (state == IDLE) && pick_valid && (forced || ready_entries == '0);
   assign fetch_context = pick_context;
   assign fetch_request = take_pick && pick_fetch && !fetch_yield;
@@ -186,10 +188,14 @@ module rob_release
                       || pick_in_service || (active && pick_forced && take);
 
   // the victim of a context-stage fill avoids the wanted entry where it can,
-  // and the engine takes the entry only if the victim did not have to use it
+  // and the engine takes the entry only if the victim did not have to use it.
+  // During a sweep the engine waits the two cycles between picks instead of
+  // starting a run that the next pick would have to wait 64 cycles to cut.
   always_comb begin
     wanted = '0;
-    if (state == IDLE) begin
+    if (pick_coming) begin
+      wanted = '0;
+    end else if (state == IDLE) begin
       wanted = (take_pick && !pick_blocked) ? pick_entry : ready_choice;
     end else if (state == ACTIVE) begin
       wanted = !pick_forced ? ready_choice : pick_in_service ? '0 : pick_entry;
