@@ -322,8 +322,10 @@ invalidate against lookup                  a lookup that read the entry before t
 timer sweep against arrivals               a context due for gap expiry or freeing reads its
                                            state in a cycle without an arrival or with a cache
                                            hit. After 64 cycles of waiting the release engine
-                                           takes it at the end of its present run, ahead of
-                                           cached contexts that are ready, and its state read
+                                           takes it ahead of cached contexts that are ready,
+                                           after the slot that the engine is releasing, so a
+                                           run that would go on is cut there. The context cut
+                                           off stays ready and is served again. The state read
                                            takes the next cycle in which the window stage has
                                            room, while arrivals wait in the first lookup
                                            stage. While the window stage is full and its

@@ -313,6 +313,10 @@ Not checked
   due read needs more active contexts than cache lines plus the due one, which
   multiplies the states. ``murphi_gap_without_arrivals.txt`` gives the case
   for the testbench.
+* The pipeline model's release engine keeps a run until its head slot is
+  empty and skips a due gap of a cached context beside it, so the cut of a
+  run by a pick that has waited 64 cycles is not modelled. The testbench's
+  ``stream_expiry`` phase drives a run that never ends beside lone gaps.
 * The window stage holds one arrival and the outputs never hold releases
   back, so the stage is never full behind a waiting arrival. The due read's
   wait for room in the window stage, and the release engine's service of its

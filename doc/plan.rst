@@ -620,11 +620,15 @@ continuous stream of lookups:
      - 97
 
 A cached context is taken at the pick without the wait and the read, which
-gives 24 cycles. When several contexts of a partition are due, the engine
-serves them one at a time. Each costs the forced slot, the context read, the
-skip and the cycle that ends its run (6), and one cycle for each slot it
-releases. The forced state stays while any context is due on its timer, so
-the 64-cycle wait is paid once. A pick that needs a state read is dropped
+gives 24 cycles, unless another context's run goes on. That run is cut after
+its next slot once the pick has waited 64 cycles, and the cached context is
+taken in the same cycle. When several contexts of a partition are due, the
+engine serves them one at a time. Each costs the forced slot, the context
+read, the skip and the cycle that ends its run (6), and one cycle for each
+slot it releases. The forced state stays while any context is due on its
+timer. A later pick is therefore taken at the end of the run before it, and
+the 64-cycle wait is paid once, provided that the pick has been made by then
+(two cycles after the pick before it was taken). A pick that needs a state read is dropped
 while the window stage is full, and the window stage stays full while its
 cut-through waits for release room, so none of this holds while the merges
 hold back the partition's releases.

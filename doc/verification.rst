@@ -137,14 +137,14 @@ order check. Seed 1 marks none and seed 2 marks two.
 ``+trace`` prints every transfer. ``+test=case +case=FILE`` runs a single case
 file.
 
-``+stall_expiry``, ``+reorder_expiry`` and ``+stream_expiry`` add the lone
-gap phases described under Runs to the backpressure run, which then ends with
-them in that order. ``+test=stall_expiry``, ``+test=reorder_expiry`` and
-``+test=stream_expiry`` run that phase on a block fresh from reset, with any
-other phase that a plusarg asks for, in the same order. The phases ride on
-existing runs because the sign-off bench takes at most twelve runs. Each phase
-after another is checked against the counters read once every partition is
-empty again.
+``+stall_expiry``, ``+reorder_expiry``, ``+stream_expiry`` and
+``+entry_expiry`` add the lone gap phases described under Runs to the
+backpressure run, which then ends with them in that order. Each of these
+names given as ``+test=`` runs its phase on a block fresh from reset, with
+any other phase that a plusarg asks for, in the same order. The phases ride
+on existing runs because the sign-off bench takes at most twelve runs. Each
+phase after another is checked against the counters read once every
+partition is empty again.
 
 ``+masked`` is taken by the workload run only, for the power analysis with
 ``VDD_SW`` off, and no entry of ``plusargs`` uses it. The run then powers
@@ -219,7 +219,7 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        and 40 new connections must then find the contexts freed by age.
      - DR-5, DR-8, DR-11
    * - ``+test=backpressure`` ``+stall_expiry`` ``+reorder_expiry``
-       ``+stream_expiry``
+       ``+stream_expiry`` ``+entry_expiry``
      - In-order streams held by ``out_ready`` (40 descriptors to one connection
        for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
        send PSN 0 after 1 to 15, so that they are stored and wait beyond the
@@ -257,6 +257,17 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        TICK_PERIOD 88 in partition 2 for 2,659 cycles with ``out_ready`` at
        90% and the lone gaps at cycles 354, 753 and 1,223, the checks are
        those of the stall phase. GAP_SKIPS must rise by three each time.
+       The entry phase repeats a shorter stream (TICK_PERIOD 40, 900
+       cycles, outputs ready) in every partition four times. Before each
+       repeat the partition's contexts are left to be freed by age, and 0 to
+       3 new connections send PSN 0, so that the streaming connection's
+       context is filled into a different cache entry each time. Nine lone
+       gaps at cycles 200 to 216 and 500 to 512, four cycles apart, push
+       each other out of the four-entry context cache, so that the release
+       engine cuts the stream for both cached and uncached picks. Each PSN 1
+       must leave no earlier than two tick periods after it entered and
+       before the load stops, with other descriptors of its partition
+       leaving after it, and GAP_SKIPS must rise by nine each time.
      - DR-1, case 1, gap expiry under backpressure and beside a busy context
    * - ``+test=resets``
      - Core reset in mid-traffic with an APB read in flight and a descriptor

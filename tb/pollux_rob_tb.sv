@@ -2341,6 +2341,15 @@ module pollux_rob_tb;
   localparam int STREAM_STALL_PARTITION = 2;
   localparam int STREAM_STALL_GAP_CYCLE [STREAM_GAPS] = '{354, 753, 1223};
 
+  // The entry phase repeats a shorter stream in every partition with its connection in each
+  // cache entry in turn, placed there by fillers that take the entries below it once the
+  // partition's contexts have been freed. Five lone gaps four cycles apart push some out of
+  // the cache, so that the engine cuts the stream for cached and uncached picks alike.
+  localparam int ENTRY_GAPS = 9;
+  localparam int ENTRY_TICK = 40;
+  localparam int ENTRY_LOAD = 900;
+  localparam int ENTRY_GAP_CYCLE [ENTRY_GAPS] = '{200, 204, 208, 212, 216, 500, 504, 508, 512};
+
   // cycles past three tick periods for the only due context of a partition, and for each
   // due context served before it that releases nothing
   localparam int DUE_ALONE_CYCLES = 97;
@@ -2494,7 +2503,8 @@ module pollux_rob_tb;
                      listed));
     if (gap != gaps)
       fail($sformatf("%0d of %0d lone gaps sent", gap, gaps));
-    $display("FIGURE %s %0d", figure, late_longest);
+    if (figure != "")
+      $display("FIGURE %s %0d", figure, late_longest);
     expect_counters(duplicates, overruns, no_context, gap_skips + gaps);
   endtask
 
@@ -2528,6 +2538,26 @@ module pollux_rob_tb;
                     duplicates, overruns, no_context, gap_skips);
   endtask
 
+  task automatic test_entry_expiry(input int duplicates, input int overruns,
+                                   input int no_context, input int gap_skips);
+    int filler;
+    write_tick(ENTRY_TICK);
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        // idle contexts are freed after three ticks, which leaves every cache entry empty
+        repeat (4 * ENTRY_TICK + 200) @(negedge clk);
+        for (int index = 0; index < entry; index++) begin
+          filler = add_connection(partition, 60 + index, 0);
+          next_psn[filler] = 1;
+          offer(new_descriptor(filler, 0), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+        end
+        lone_gap_expiry($sformatf("entry expiry, partition %0d, entry %0d", partition, entry), "",
+                        ENTRY_TICK, ENTRY_LOAD, 1'b1, 1 << partition, 1, 100, ENTRY_GAP_CYCLE,
+                        '{ENTRY_GAPS{partition}}, -1, duplicates, overruns, no_context, gap_skips);
+        gap_skips += ENTRY_GAPS;
+      end
+  endtask
+
   // counters left by the phases before, read once every partition is empty
   task automatic settle_counters(input string what, output logic [31:0] duplicates,
                                  output logic [31:0] overruns, output logic [31:0] no_context,
@@ -2545,15 +2575,15 @@ module pollux_rob_tb;
   // the outputs ready and then under backpressure. A phase after another is checked against
   // the counters that the run left before it.
   task automatic expiry_phases(input string previous);
-    string names [4];
-    string phases [4];
+    string names [5];
+    string phases [5];
     logic [31:0] duplicates;
     logic [31:0] overruns;
     logic [31:0] no_context;
     logic [31:0] gap_skips;
-    names = '{"stall_expiry", "reorder_expiry", "stream_expiry", "stream_expiry"};
+    names = '{"stall_expiry", "reorder_expiry", "stream_expiry", "stream_expiry", "entry_expiry"};
     phases = '{"stall expiry", "reorder expiry", "stream expiry",
-               "stream expiry under backpressure"};
+               "stream expiry under backpressure", "entry expiry"};
 
     // every counter is 0 after the reset
     duplicates = 0;
@@ -2569,7 +2599,8 @@ module pollux_rob_tb;
         0: test_stall_expiry(duplicates, overruns, no_context, gap_skips);
         1: test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
         2: test_stream_expiry(duplicates, overruns, no_context, gap_skips);
-        default: test_stream_stall_expiry(duplicates, overruns, no_context, gap_skips);
+        3: test_stream_stall_expiry(duplicates, overruns, no_context, gap_skips);
+        default: test_entry_expiry(duplicates, overruns, no_context, gap_skips);
       endcase
       previous = phases[index];
     end
@@ -2757,7 +2788,7 @@ module pollux_rob_tb;
 
   initial begin : expiry_process
     @(test_start);
-    if (test_name inside {"stall_expiry", "reorder_expiry", "stream_expiry"}) begin
+    if (test_name inside {"stall_expiry", "reorder_expiry", "stream_expiry", "entry_expiry"}) begin
       expiry_phases("");
       test_done = 1'b1;
     end
@@ -2777,7 +2808,7 @@ module pollux_rob_tb;
     @(test_start);
     if (!(test_name inside {"workload", "latency", "random", "burst", "backpressure", "resets", "power",
                             "tables", "overrun", "murphi", "apb", "stall_expiry", "reorder_expiry",
-                            "stream_expiry", "case"})) begin
+                            "stream_expiry", "entry_expiry", "case"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end

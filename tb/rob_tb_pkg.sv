@@ -2,6 +2,7 @@ package rob_tb_pkg;
 
   localparam int WINDOW = 16;
   localparam int CONTEXTS = 64;
+  localparam int CACHE_ENTRIES = 4;
   localparam int PARTITIONS = 8;
   localparam int KEY_BITS = 56;
   localparam int PSN_BITS = 24;
