@@ -1,6 +1,7 @@
 flow_previous_goal := $(.DEFAULT_GOAL)
 
-# four threads a stage, so that two partition trials or a trial and the top run side by side
+# four threads a stage unless make is given FLOW_THREADS, so that two partition trials or a
+# trial and the top run side by side
 FLOW_THREADS ?= 4
 # A stage reruns when the content of its inputs changes. Its stamp holds their
 # hashes and is rewritten only on a change, so make compares the stage output
