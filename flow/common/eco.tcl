@@ -67,6 +67,13 @@ proc worst_slacks {} {
   return [format "worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
+proc pins_slack {pins side} {
+  set slack INF
+  foreach object $pins {
+    set slack [expr {min($slack, [get_property $object slack_$side])}]
+  }
+  return $slack
+}
 proc pin_slack {pin side} {
   set slack INF
   foreach object [get_pins $pin] {
@@ -106,6 +113,46 @@ if {[info exists ::env(ECO_CHOOSE)]} {
     if {[$inst getMaster] ne $old && ![flavour_swap $old [$inst getMaster]]} {
       replace_cell [get_cells $name] [$old getName]
       incr dropped
+    }
+  }
+
+  # clock leaves of the macros
+  # The tree builder gives the macros leaves of their own, so a leaf's delay moves the macros' read
+  # paths against their write paths. On the partition of r26 the leaf of both tables and the register
+  # file made the register file's reads miss by 19 ps at SS while its writes had time to spare. Each
+  # such leaf takes the flavour that gives the best setup slack at its macros' pins, over the paths
+  # into and out of them, provided that hold there stays within the margin or no worse than routed.
+  if {$eco_swaps} {
+    set macro_leaves {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict lappend macro_leaves [[$driver getInst] getName] [$inst getName]
+      }
+    }
+    dict for {leaf macros} $macro_leaves {
+      set macro_pins [get_pins -of_objects [get_cells [lsort -unique $macros]]]
+      set floor [expr {min([pins_slack $macro_pins min], $eco_margin)}]
+      set cell [get_property [get_cells $leaf] ref_name]
+      set best $cell
+      set best_setup [pins_slack $macro_pins max]
+      set routed_setup $best_setup
+      foreach tag {L R SL} {
+        set trial [flavour $cell $tag]
+        if {$trial eq $cell} continue
+        replace_cell [get_cells $leaf] $trial
+        if {[pins_slack $macro_pins max] > $best_setup && [pins_slack $macro_pins min] >= $floor} {
+          set best $trial
+          set best_setup [pins_slack $macro_pins max]
+        }
+      }
+      replace_cell [get_cells $leaf] $best
+      puts [format "eco: clock leaf %s of %s, %s, setup slack at the macros %.1f ps (routed %.1f)" $leaf \
+        [join [lsort -unique $macros] ", "] $best $best_setup $routed_setup]
     }
   }
 
