@@ -15,13 +15,28 @@ source flow/$::env(FLOW_LEVEL)/pins.tcl
 
 # macro legality
 # Every macro must be fixed, inside the core, off its neighbours, and have its
-# origin on the site grid in x and on the M4 track grid in y, where the pins are.
+# origin on the site grid in x and every signal pin on a track of its layer.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-set m4_origin [lindex $m4_tracks 0]
-set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+# A pin's centre must lie on a track of its own layer: in y on a horizontal layer (the SRAMs' M4
+# pins), in x on a vertical one (the partitions' M5 pins at the top).
+proc pin_on_track {block layer box} {
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set tracks [$grid getGridX]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  return [expr {($centre - $origin) % $pitch == 0}]
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,9 +61,9 @@ foreach inst $macros {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin_box [$iterm getBBox]
-    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
-      puts "macro $name has [[$iterm getMTerm] getName] off the M4 tracks"
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    if {![pin_on_track $block $layer [$iterm getBBox]]} {
+      puts "macro $name has [[$iterm getMTerm] getName] off the [$layer getName] tracks"
       incr macro_faults
       break
     }
