@@ -470,7 +470,20 @@ cycle that the head of its context moves by one. Stuck at 1, it makes PSN 3,
 entering behind the cut-through of PSN 1, look like the new head, so PSN 3
 cuts through ahead of PSN 2 and PSN 2 is returned as a duplicate.
 
-The other five have no test. The handle-return term of the egress's empty
+The draw on the RTL that cuts a run for a pick that has waited 64 cycles
+left five survivors of 30 at first. One was new: the cut context's ready bit
+for cache entry 2 of partition 4, stuck at 0. The timers' ready bit brings
+such a context back through the scheduler's pick, so the loss shows only
+where the next pick needs a state read that an arrival of the cut
+connection blocks, and the engine then has nothing left to serve and stops.
+The ``entry_expiry`` phase was added for it, and the check then caught 26 of
+30 (86.7%) and 19 of 20 (95%). With the bit of entry 1 or 3 lost instead,
+the phase still passes, because partition 4 cuts no stream in entry 1 in it
+and its cuts in entry 3 meet no blocked pick. The other four survivors of that
+draw are the four described below, and the handle-return term of the
+egress's empty flag is the one survivor in control logic.
+
+On the RTL before it, the other five had no test. The handle-return term of the egress's empty
 flag (partition 6) is equivalent at the ports, as described above. The four
 others are these.
 
@@ -496,13 +509,15 @@ others are these.
   valid, with no read pending. The engine leaves a context one cycle after
   its last read request at the earliest, while that read is still pending.
   It can come back through the context's ready bit, which only a new store
-  sets and which then blocks the free, or through a pick of the context that
-  the scheduler made before the engine took the context through its ready
-  bit. The engine must take that pick two cycles after leaving, the read must
-  have lost exactly one bank conflict, and the release must then wait in the
-  egress queue for a credit or behind another context's release, since
-  otherwise its key is read before the free. Random egress stops under a
-  flush reached this only rarely in trials, and no run reaches it.
+  sets and which then blocks the free. On earlier RTL it could also come back
+  through a pick of the context that the scheduler made before the engine
+  took the context through its ready bit, with the read having lost exactly
+  one bank conflict and the release waiting in the egress queue for a credit
+  or behind another context's release. Random egress stops under a flush
+  reached this only rarely in trials. A pick of the context that the engine
+  is serving now counts as taken at once, which closes that route, so the
+  guard may be redundant on the present RTL. No proof was made, and no run
+  reaches it.
 * The allocated bit in the table hit (partition 1) is redundant. A table word
   can name a context that is not allocated only between the free of that
   context and the table write of its invalidate. A context is freed only with

@@ -94,6 +94,12 @@ partition, f542464, 0.62   detailed route   stopped                             
 top, on r24's trial tree   placement        -112.8        -12.68                         51,298     r25
 top, on r24's trial tree   clock tree       -289.7        -29.67                         58,134     r25
 top, on r24's trial tree   global route     -301.0        -57.31              1,000      58,554     r25
+partition, 4728459, 0.62   global placement -77.4         -4.97                          51,785     r26
+partition, 4728459, 0.62   placement        -18.6         -0.02                          52,739     r26
+partition, 4728459, 0.62   clock tree       -23.8         -0.02     +1.7                 64,227     r26
+partition, 4728459, 0.62   global route     -37.1         -0.54     -7.8      0          65,332     r26
+partition, 4728459, 0.62   detailed route                                     0 DRC                 r26
+partition, 4728459, 0.62   sign-off, whole  -3.3          -0.005    +1.5                            r26
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -126,3 +132,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r23: flipped macros and channel feet in the partition (``r23_partition_macro_flip.rst``)
 * r24: the due read under held-back releases, and the partition laid out again (``r24_partition_due_read.rst``)
 * r25: the forced pick of the release engine, the partition to its detailed route, and macro pins on the M4 tracks (``r25_partition_forced_pick.rst``)
+* r26: the cut of an endless run, and the partition routed on the raised macros (``r26_partition_stream_cut.rst``)

@@ -12,8 +12,9 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 ![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
 
-The design is **not signed off**, and no layout of its present RTL has
-been routed in detail. After the last layouts the RTL, constraints and flow
+The design is **not signed off**. The present partition RTL (`4728459`)
+has been routed and judged whole by `signoff run` (runs/r26); the top has
+not been built on it. After the last layouts the RTL, constraints and flow
 were mended: a gap skip moves a context's head to its first held slot in
 one step, and an arrival beyond the window of a context with nothing held
 re-bases that context instead of being returned (partition RTL of
@@ -23,25 +24,24 @@ clamp's own register copy (`e8c9eeb`), the top flow keeps repair off the
 nets from partitions 4 to 7 to their clamps and checks isolation up to the
 final database (`b7343c4`), a due context outside the context cache waits
 for room in the window stage instead of being dropped from the timer
-sweep's pick (`f167bc5`), and once its pick has waited 64 cycles the
-release engine takes it whatever cached contexts are ready (`f542464`, the
-present partition RTL). The partition needs 196.56 x 99.36 um to stay
-within 53% at placement (`b750162`). On that outline, with every macro
-flipped north to south and the lower three quarters of each macro channel
-kept free (runs/r23), at placement density 0.62, the partition of the
-present RTL (runs/r25, flow of `5424aa8`) places at -18.3 ps, builds its
-tree at -30.2 ps and ends its global route without overflow at -20.1 ps
-and hold -14.4 ps. Its detailed route
-stopped in the first pass on macro pins that the flip had put half an M4
-pitch off the tracks (DRT-0255). The floorplan now raises the macros onto
-the tracks (`298f81e`); the global route's database with the macros raised
-in place ended the router's first pass without that stop. On the new
-floorplan, with the clock nets routed without their non-default rules
-(`ecfc3e9`, which mends a GRT-0183 stop), the partition reached its global
-route's repair without overflow (setup -39.7 ps before repair); it has not
-been routed in detail. The top (runs/r25, flow of `167b3b4`, on views of
-the tree stage of r24's density trial) ends its global route with 1,000
-overflow at -301.0 ps.
+sweep's pick (`f167bc5`), once its pick has waited 64 cycles the release
+engine takes it whatever cached contexts are ready (`f542464`), and a run
+that would not end, because its connection stays ahead of its head, is cut
+after its next slot for such a pick (`ca56a05`, `4728459`, the present
+partition RTL).
+
+On the outline of 196.56 x 99.36 um with every macro raised onto the M4
+tracks (`298f81e`), at placement density 0.62, the partition of the present
+RTL (runs/r26) places at -18.6 ps, builds its tree at -23.8 ps, ends its
+global route without overflow, and routes in detail to 0 markers in 45
+minutes. Its whole sign-off run with `--record` (flow of `533734f` for the
+ECO and final stages) passes 23 checks, routing, drc and lvs among them,
+and fails four: slack (setup -1.3 ps at SS on two endpoints from
+`cfg_flush`, and -3.3 ps on the `st_init_done` output; hold met at
++1.5 ps), ir (VSS 0.612% against the 0.6% share), mutants (24 of 30 in the
+partition's own draw) and routing's pending row, which only asks for the
+row to be removed and is removed. The top's last layouts (runs/r21, r25)
+stand on older partitions.
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -53,7 +53,11 @@ open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r25 come from the
+Figures are from the runs recorded in `runs/`. Those of r26 come from the
+partition RTL of `4728459` with the flow of `3afc59e` to the hold buffer
+stage and of `533734f` for the ECO and final stages, judged whole by
+`signoff run --record` with the configuration of `3afc59e`; the bench and
+mutant figures of r26 from the testbench of `dfabb64`. Those of r25 come from the
 partition RTL of `f542464` with the flow of `5424aa8` (its trials by the
 scripts in `scripts/trials`, outside the build and CI, and the tree
 settings that the record names), the run on the
@@ -98,20 +102,20 @@ is an estimate.
 | ingress rate, workload run | at least 1.0 per cycle | 1.0 | bench `+test=workload` |
 | latency of an in-order descriptor | at most 20 cycles | 17 edges to `out_valid`, so it leaves at the 18th | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
-| partition setup at placement | WNS within 5% of 833 ps | -18.3 ps on the present RTL (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
+| partition setup at placement | WNS within 5% of 833 ps | -18.6 ps on the present RTL (r26); -18.3 ps on the RTL of `f542464` (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
+| partition setup and hold, routed and extracted | 0 at SS and FF | not met on the present RTL: setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26; on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r21, r20, r17, r12), flat timing (r20, r12) |
-| partition size | about 24,000 instances | 47,432 cells at synthesis (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
+| partition size | about 24,000 instances | 47,151 cells at synthesis (r26); 47,432 on the RTL of `f542464` (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
 | SLVT share | at most 35% | 12.1% in the routed partition of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
-| routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing check passes | runs/r09, sign-off |
+| routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r26) | runs/r26, r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 18 of 20 on the RTL of `f542464` with the bench of `4b54e28` (survivors listed below; 25 of 30 with the bench of `8ce5432`); partition: 26 of 30, 18 of 20 with the top's other eleven runs as an extra bench, 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants` |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 24 of 30 with the top's other eleven runs as an extra bench in the whole run of r26 (26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel, VDD within it, in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run) | runs/r10, r12, r13, r15, r17, r20, r21 |
 
@@ -127,9 +131,10 @@ Closed:
 - All twelve bench runs pass on the RTL at both levels. Each test now runs
   in a process of its own, which took the Verilator build of the bench from
   about 30 minutes to under 2, and the top's bench check from about 35
-  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 18 of 20 in
-  control logic on the mended RTL) and at the partition with the top's runs as an extra
-  bench (26 of 30, 18 of 20), and coverage passes.
+  minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 19 of 20 in
+  control logic on the present RTL), and coverage passes. The partition's
+  own draw with the top's runs as an extra bench fails on the present RTL
+  (24 of 30, see Open).
 - A due context outside the context cache is no longer dropped from the
   timer sweep's pick while the window stage is full (commit `f167bc5`), and
   once its pick has waited 64 cycles the release engine takes it at the end
@@ -147,8 +152,22 @@ Closed:
   followed by 220 to 521 of its partition's descriptors during the load;
   seeds 1 to 3). Both phases run inside the top's `backpressure` run and
   in the partition's extra bench (`+test=stall_expiry +reorder_expiry`).
+- A run whose connection stays ahead of its head, and so never ends by
+  itself, is cut after its next slot once the timer sweep's pick has waited
+  64 cycles, and the context cut off keeps its ready bits and is served
+  again (`ca56a05`); during a sweep the engine waits the two cycles for the
+  next pick instead of starting such a run (`4728459`), and a pick of the
+  context in service counts as taken. The bench's `stream_expiry` phase
+  (one connection sending swapped pairs at one a cycle beside three lone
+  gaps of its partition) fails on `f542464` (every PSN 1 held until the
+  stream stops, 1,636 to 2,808 cycles past three tick periods with the
+  outputs ready) and passes on `4728459` (at most 64 cycles past, within
+  the bound of 97, and under 90% `out_ready` each gap leaves while the
+  stream runs). The `entry_expiry` phase repeats a shorter stream in every
+  partition with the stream in each cache entry, for a mutant of the cut's
+  cache ready bit. The latency and throughput figures are unchanged.
 - The RTL is frozen again after the mends: the partition at commit
-  `f542464`, the top at `5bf4ad8`. The plan derives the outline from the
+  `4728459`, the top at `5bf4ad8`. The plan derives the outline from the
   placed partition: 196.56 x 99.36 um, die 632.88 x 341.28 um, keep-out
   from x = 210.96 to 337.54 um and y = 0 to 113.76 um (the earlier RTL of
   `e1dfc89` fitted 196.56 x 95.04 um).
@@ -156,7 +175,8 @@ Closed:
   signed off: its whole run on the routed partition of r19 (recorded in
   `runs/signoff.csv`) ended `SIGNOFF PASS` with all 27 applicable checks
   passing (18 minutes), static drop 0.36% against its 0.6% share, power
-  45.2 mW, 12.1% SLVT. The mended partition has not been routed.
+  45.2 mW, 12.1% SLVT. The partition of the present RTL was routed and
+  judged whole in r26 (see the first paragraph and Open).
 - The top runs from RTL to GDS (runs/r12): the routed top of r10 went
   through the ECO and final stages (131,726 fill cells) to a 195 MB GDS, and
   the floorplan and scan check passes on both routed databases. Its whole
@@ -188,10 +208,10 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: 40.0 minutes on `3792bd2`, beside three layout runs (the top's
-  mutants 26 of 30 and 18 of 20 in 1,568 s; 25.9 minutes on `ded1265` with
-  the machine otherwise idle). The commits after it change the run record,
-  the README, the pending rows and the trial scripts only.
+  checkout: 24 minutes on `3afc59e`, beside the partition's detailed route
+  (the top's mutants 26 of 30 and 19 of 20 in 1,084 s), 40.0 minutes on
+  `3792bd2` beside three layout runs. The commit that this README names as
+  its last CI run is given in the closing line below.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -221,28 +241,34 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`, with its figure):
 
-- No layout of the present RTL has been routed, so no sign-off run stands
-  for it (runs/r25). The partition's global route ends without overflow at
-  -20.1 ps, but its hold repair took 105 minutes: the tree builder's macro
-  tree reaches the banks about 114 ps after the registers on the global
-  route's estimates (52 ps on the tree stage's), through two long wires of
-  that tree, and the banks' 50 ps hold time then asks delay of every write
-  data path. Two trials of the tree (delay buffer derate, smaller macro
-  clusters) did not mend it. The detailed route stopped on macro pins off
-  the M4 tracks, which `298f81e` mends in the floorplan; the layout must
-  restart from the floorplan, then route, hold buffer stage, ECO, final,
-  views, the top on those views, and sign-off at both levels. Rows
-  `rob_partition:routing` and `pollux_rob:levels` in `signoff/pending`
-  carry this. The checks that need a routed database (the tree, route, ECO
-  and final stages' isolation checks, flat timing, the scan shift and
-  four-state simulations on routed netlists, the `VDD_SW`-off
-  configuration) have not run on it. Every figure of a routed database
-  below is of the earlier RTL. `flow/pollux_rob/power_sources.toml` was
-  written for the die of 328.32 um height and is written again by the
-  top's grid stage (`make power-sources`).
+- The partition of the present RTL is not signed off (runs/r26). Its
+  whole run fails slack by 1.3 ps on two endpoints from `cfg_flush` to
+  `flush_reg` and by 3.3 ps on the `st_init_done` output, both at SS, with
+  every path cell already in SLVT where the ECO could reach it; the first
+  ECO had left -19.0 ps on the register file's reads, whose clock leaf,
+  shared with both tables, was 54 ps late, and taking that leaf to SLVT
+  (`533734f`) mended those. Its VSS drop is 0.612% against the 0.6% share,
+  at a clock buffer at the foot of a macro channel on the south edge. Rows
+  `rob_partition:slack`, `rob_partition:ir` and `rob_partition:mutants`
+  carry these. The route stage's hold repair on the global route took 37
+  minutes: the tables and register file hang on one overloaded macro
+  leaf (BUFx12, 105 fF), which the global route's estimates put 60 to 80
+  ps after the registers, and the macros' 50 ps hold time then asks delay
+  of every address and write data path.
+- The top has not been built on the partition of the present RTL, so the
+  levels check, the tree, route, ECO and final stages' isolation checks,
+  flat timing, the scan shift and four-state simulations on routed
+  netlists and the `VDD_SW`-off configuration have not run on it (row
+  `pollux_rob:levels`). The top's floorplan check failed on the new views
+  (every partition pin off the M4 tracks, which that check tested for any
+  macro); it now tests each pin on its own layer's tracks (`1509059`), and
+  the top's floorplan then passes. Every figure of a routed top below is of
+  the earlier RTL. `flow/pollux_rob/power_sources.toml` was written for the
+  die of 328.32 um height and is written again by the top's grid stage
+  (`make power-sources`).
 - The partition's hold buffer stage routes the whole partition again in
   detail when any port path takes a buffer (111 minutes in r19); with no
-  buffer it now keeps the first route (`5424aa8`), which has not yet run.
+  buffer it keeps the first route (`5424aa8`), as it did in r26.
 - The mended skip and re-base logic lengthens paths from the window
   stage's pointer register: a synthesis netlist with ideal wires read 955
   to 1,184 ps on them against 694 to 857 ps before, and the partition
@@ -250,18 +276,17 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   (global placement -46.2 ps, placement +9.0 ps). A rework that shortened
   those paths on the synthesis netlist placed worse (-86.2 ps, TNS -63 ns
   at global placement) and was withdrawn (commit `0bba553`).
-- The top's mutant check passes its bar with one to spare only when the
-  latency run ends with in-order bursts across the PSN wrap (`4b54e28`):
-  the release engine's change of `f542464` moved the random run's timing so
-  that it no longer reached a mutant of the window offset's adder (PSN bit
-  21 in cache entry 1 of partition 7), which that burst now catches. Four
-  survivors remain: the ready clear at the end of a state fetch and the
-  pending-write buffer's second lookup (both timing only), the table's
-  allocated check in the first lookup cycle (redundant with the pending
-  invalidate), and the banks' data-stage guard on freeing, which needs a
-  free with the partition's release credits exhausted and a new connection
-  in the freed context before the descriptor leaves (not reached in about
-  1,500 trials).
+- The top's mutant check passes its bar with none to spare (26 of 30 on
+  `4728459` with the bench of `dfabb64`). The cut of `ca56a05` brought a
+  new survivor, the cut context's ready bit for cache entry 2 of partition
+  4, which the `entry_expiry` phase now catches; with the bit of entry 1
+  or 3 lost instead that phase still passes (verification plan, Mutant
+  check). Four survivors remain: the ready clear at the end of a state
+  fetch and the pending-write buffer's second lookup (both timing only),
+  the table's allocated check in the first lookup cycle (redundant with
+  the pending invalidate), and the banks' data-stage guard on freeing,
+  which a pick of the context in service no longer reaches and may now be
+  redundant (no proof was made).
 - A write that a short core reset meets before the APB side withdraws its
   request is carried out once more after the reset (a write of the
   SOFT_RESET register among them); this is the access that the master
@@ -270,12 +295,11 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   add a load to a marked net from partitions 4 to 7; the stage's
   isolation check would then stop the flow, but the mark does not prevent
   it.
-- `make -j5 ci` takes 40.0 minutes (`3792bd2`, beside three layout runs)
-  against the 20-minute aim (about 12 minutes at `d289cd9`): the mutant
-  check repeats the overrun and backpressure runs, which now carry the
-  gap-skip, burst-loss, stall-expiry and reorder-expiry trials, and the
-  latency run with its bursts across the PSN wrap, for every mutant
-  (1,568 s on `3792bd2`).
+- `make -j5 ci` takes 24 minutes on `3afc59e` beside a detailed route
+  (40.0 on `3792bd2` beside three layout runs) against the 20-minute aim
+  (about 12 minutes at `d289cd9`): the mutant check repeats the overrun
+  and backpressure runs, which now carry the gap-skip, burst-loss and four
+  lone-gap phases, for every mutant.
 - The expiry bound of 97 cycles for a lone due context was measured at 96
   with full load into the gap's own partition, and 5 of those cycles are
   not itemised in its derivation. While the outputs hold a partition's
@@ -356,21 +380,23 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   (1,721 of 8,798 registers' next states) and passed alone on the same
   database, passes inside the whole run of r16; the difference of r10 was
   not reproduced.
-- The top's mutant check passes its bar and leaves six survivors on the
-  mended RTL (CI run on `285b74a`): the new one is above, and five were
-  there before. The egress's empty-flag term (`rob_egress.sv` 188) is argued equivalent at the
-  ports in the verification plan. Four have no better test yet: the bank
-  read stage's guard (`rob_banks.sv` 124), which needs a rare coincidence of
-  a flush, a lost bank conflict and a new connection, two that change only
-  when the release engine or a pending write acts (`rob_release.sv` 270,
-  `rob_pending_writes.sv` 194), and the lookup's allocated-bit term
-  (`rob_lookup.sv` 175), most likely redundant but not proved.
+- The survivors of the top's mutant draw are described in the item above
+  and in the verification plan (Mutant check); the egress's empty-flag
+  term (`rob_egress.sv` 188), the one survivor in control logic, is argued
+  equivalent at the ports there.
 - Both levels are far above their size estimates (runs/r01). `WINDOW` stays
   at 16: no accepted depth brings the partition near its estimate.
-- The partition's mutants pass only with the top's other runs as an extra
-  bench, which does not count at a release; its own bench gives the workload
-  run alone (14 of 30), since gatesim repeats every run on eight copies of
-  the partition netlist.
+- The partition's mutants fail on the present RTL even with the top's
+  other runs as an extra bench, which does not count at a release (24 of
+  30 in the whole run of r26, against 26 of 30 on earlier RTL); its own
+  bench gives the workload run alone (43.3% in r26), since gatesim repeats
+  every run on eight copies of the partition netlist. Among the six
+  survivors, one is in the new cut (`pick_live` stuck at 1: a forced pick
+  of a freed context, which the scheduler may never make while a run goes
+  on), two are the timers' flush terms that change only which context is
+  served first, and three (the lookup's invalidate-ready flag, the timers'
+  re-base head-moved term, one node of the skip slot's tree) have no
+  analysis yet. No better test was written for them.
 ## Checks the project writes
 
 `signoff run` is the sign-off. The project's own scripts stand in only where
@@ -400,7 +426,7 @@ SymbiYosys (`sby`).
 | Command | Does |
 |---|---|
 | `make -j5 ci` | the test command (`.ci/run`): bench at both levels, mutants, coverage, partition through global placement, early sign-off of both levels, floorplan and scan check with its failing case, four-state reset simulation, the APB slave's proof and the `func_sw_off` clamp check, each with its failing case, side by side |
-| `make partition-place`, `make partition-final` | the partition to placement, or to its routed database, netlist, SPEF and GDS |
+| `make partition-place`, `make partition-final` | the partition to placement, or to its routed database, netlist, SPEF and GDS (`FLOW_THREADS=N` on the command line sets each stage's threads, four by default; r26 used eight) |
 | `make partition-views` | the partition's LEF and one Liberty view a corner, from its routed database (`PARTITION_VIEW_SOURCE=5_place.odb` or `7_route_global.odb` for an earlier start of the top; views from the placed partition have no clock insertion delay and serve the top's placement only, r09) |
 | `make top-place`, `make top-final` | the top to placement, or to its routed database, netlist, SPEF and GDS |
 | `make -k signoff` | every level rebuilt to GDS, `signoff run` whole on both, flat timing, the floorplan check on the routed databases and the `VDD_SW`-off simulation |
