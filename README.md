@@ -315,7 +315,7 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   connection with an empty window has a copy of its last released PSN and
   two new PSNs waiting in the FIFO behind a stall on `cr_ready`, the flush
   frees its context, and the copy allocates a new context and is released a
-  second time (229 of 364 trials fail, all of them this way). When firmware
+  second time (229 of 364 trials fail on `4728459`, all of them this way). When firmware
   sets INGRESS_HOLD and waits for PATH_EMPTY before the flush, as the
   specification asks, the FIFO had drained before the flush arrived in every
   trial (`+firmware`, 164 trials).
