@@ -217,6 +217,12 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        periods and 3 tick periods plus 230 cycles after PSN 3 enters (150 of
        them for the APB reads),
        and 40 new connections must then find the contexts freed by age.
+       Last, at TICK_PERIOD 24 once every context is free, each partition
+       gets a lone descriptor in every slot of the window: PSN 1 to 15 of
+       new connections behind a head of 0, and PSN 16 to 30 of connections
+       that first sent PSN 0 to 14, so that the skip finds nothing held
+       above the head and wraps to the lowest held slot. Every one must be
+       released by its gap's expiry, and GAP_SKIPS must rise by 240.
      - DR-5, DR-8, DR-11
    * - ``+test=backpressure`` ``+stall_expiry`` ``+reorder_expiry``
        ``+stream_expiry`` ``+entry_expiry``

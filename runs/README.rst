@@ -100,6 +100,9 @@ partition, 4728459, 0.62   clock tree       -23.8         -0.02     +1.7        
 partition, 4728459, 0.62   global route     -37.1         -0.54     -7.8      0          65,332     r26
 partition, 4728459, 0.62   detailed route                                     0 DRC                 r26
 partition, 4728459, 0.62   sign-off, whole  -3.3          -0.005    +1.5                            r26
+top, on the views of r26   placement        -89.0         -12.49                         51,305     r26
+top, on the views of r26   clock tree       -252.2        -39.59                         58,220     r26
+top, on the views of r26   global route     -296.4        -104.54   -240.3    2,032      58,659     r26
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from

@@ -144,7 +144,11 @@ gatesim, crossings, clocks, electrical and power (45.0 mW), and four fail::
    FAIL  routing  pending/*: nothing fails under the pending row rob_partition:routing: remove the row
 
 Hold is met at every corner (+1.5 ps). The routing row was removed from
-``signoff/pending``, and rows for slack, ir and mutants were added.
+``signoff/pending``, and rows for slack, ir and mutants were added. One of
+the partition draw's six survivors, a node of the skip slot's lowest-slot
+tree, survived lone descriptors in every slot behind a head of 0 and was
+caught once the burst run also sent them behind a head of 15, where the
+skip wraps (``signoff run --only mutants``: 25 of 30).
 
 The slack misses are on port paths, whose budgets count from the register
 nearest the mean clock arrival. A further ECO step was tried on a scratch
@@ -156,7 +160,29 @@ and found no single leaf for ``st_init_done_reg``; it was not kept. The
 first version of that step stopped the session with a segmentation fault
 in ``PathExpanded::expand``, from a path object read after a swap.
 
-Not run on this partition: the top on its views (its build was started on
-the views written from this run), flat timing, the scan shift and
-four-state simulations of routed netlists, and the configuration with
-``VDD_SW`` off.
+The top on its views
+--------------------
+
+The partition's views were written one corner a session from the final
+database, and the top was built on them to its global route with the flow
+of ``1509059``, four threads a stage. Its floorplan stage first stopped on
+its macro check, which tested every macro pin in y against the M4 tracks;
+the partitions' pins are M5 rectangles on their north edge and lie on the
+top's M5 tracks, so the check now tests each pin on its own layer's tracks.
+
+================ ======================= ================ ========= ======
+Stage            Setup (SS)              Hold             Overflow  Cells
+================ ======================= ================ ========= ======
+global placement -149.9 ps, -21.45 ns                               50,289
+placement        -89.0 ps, -12.49 ns                                51,305
+tree             -252.2 ps, -39.59 ns                               58,220
+global route     -296.4 ps, -104.54 ns   -240.3 ps        2,032     58,659
+================ ======================= ================ ========= ======
+
+The global route ends with 2,032 overflow, 2,519 after the slew repair
+(r25 on the tree-stage views of r24: 849 and 1,000), most of it on M2, M4
+and M6. Its detailed route, final stages and sign-off were not run.
+
+Not run on this partition: the top's detailed route, flat timing, the scan
+shift and four-state simulations of routed netlists, and the configuration
+with ``VDD_SW`` off.

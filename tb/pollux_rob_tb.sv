@@ -1398,6 +1398,35 @@ module pollux_rob_tb;
     $display("FIGURE burst_rate_overall %0.4f", overall_lowest);
     $display("FIGURE gap_expiry_cycles %0d", expiry_longest);
     expect_counters(copies, 0, 0, skips + 3);
+    skip_to_every_slot(copies, skips + 3);
+  endtask
+
+  // A lone descriptor in every slot of the window, in every partition, is reached by its gap's
+  // expiry: PSN 1 to 15 behind a head of 0, and PSN 16 to 30 behind a head of 15, where the skip
+  // finds no held slot above the head and wraps to the lowest held slot of the row.
+  task automatic skip_to_every_slot(input int duplicates, input int gap_skips);
+    int member;
+    int lone;
+    write_tick(24);
+    apb_poll(REG_STATUS, 32'hFF, 32'hFF, 20, "contexts freed by age before the slot skips");
+    @(negedge clk);
+    lone = 0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      for (int slot = 1; slot < WINDOW; slot++) begin
+        member = add_connection(partition, 100 + slot, 0);
+        offer(new_descriptor(member, slot), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+        lone++;
+      end
+      for (int slot = 0; slot < WINDOW - 1; slot++) begin
+        member = add_connection(partition, 116 + slot % 12, 0);
+        for (int psn = 0; psn < WINDOW - 1; psn++)
+          offer(new_descriptor(member, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
+        offer(new_descriptor(member, WINDOW + slot), EXPECT_RELEASE, WINDOW - 1, 1'b0, 1'b0);
+        lone++;
+      end
+    end
+    wait_drain(3000, "lone descriptors in every slot");
+    expect_counters(duplicates, 0, 0, gap_skips + lone);
   endtask
 
   task automatic test_resets();

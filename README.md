@@ -39,9 +39,10 @@ ECO and final stages) passes 23 checks, routing, drc and lvs among them,
 and fails four: slack (setup -1.3 ps at SS on two endpoints from
 `cfg_flush`, and -3.3 ps on the `st_init_done` output; hold met at
 +1.5 ps), ir (VSS 0.612% against the 0.6% share), mutants (24 of 30 in the
-partition's own draw) and routing's pending row, which only asks for the
-row to be removed and is removed. The top's last layouts (runs/r21, r25)
-stand on older partitions.
+partition's own draw, 25 with a later bench) and routing's pending row,
+which only asks for the row to be removed and is removed. The top was built
+on this partition's views only to its global route (2,032 overflow,
+-296.4 ps); its last routed layouts (runs/r21) stand on older partitions.
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -114,7 +115,7 @@ is an estimate.
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r26) | runs/r26, r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 24 of 30 with the top's other eleven runs as an extra bench in the whole run of r26 (26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 25 of 30 with the top's other eleven runs as an extra bench (24 of 30 in the whole run of r26, before the burst run's skips to every slot; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel, VDD within it, in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run) | runs/r10, r12, r13, r15, r17, r20, r21 |
@@ -134,7 +135,7 @@ Closed:
   minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 19 of 20 in
   control logic on the present RTL), and coverage passes. The partition's
   own draw with the top's runs as an extra bench fails on the present RTL
-  (24 of 30, see Open).
+  (25 of 30, see Open).
 - A due context outside the context cache is no longer dropped from the
   timer sweep's pick while the window stage is full (commit `f167bc5`), and
   once its pick has waited 64 cycles the release engine takes it at the end
@@ -255,9 +256,13 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   leaf (BUFx12, 105 fF), which the global route's estimates put 60 to 80
   ps after the registers, and the macros' 50 ps hold time then asks delay
   of every address and write data path.
-- The top has not been built on the partition of the present RTL, so the
-  levels check, the tree, route, ECO and final stages' isolation checks,
-  flat timing, the scan shift and four-state simulations on routed
+- The top has been built on the views of the partition of r26 only to its
+  global route (flow of `1509059`): placement -89.0 ps, tree -252.2 ps,
+  global route with 2,032 overflow (2,519 after the slew repair) at
+  -296.4 ps and hold -240.3 ps (r25, on older views: 1,000 and -301.0 ps),
+  so the top's congestion and timing remain as below. Its detailed route,
+  final stages and sign-off have not run, so the levels check, the
+  isolation checks of the detailed route, ECO and final stages, flat timing, the scan shift and four-state simulations on routed
   netlists and the `VDD_SW`-off configuration have not run on it (row
   `pollux_rob:levels`). The top's floorplan check failed on the new views
   (every partition pin off the M4 tracks, which that check tested for any
@@ -388,14 +393,15 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   at 16: no accepted depth brings the partition near its estimate.
 - The partition's mutants fail on the present RTL even with the top's
   other runs as an extra bench, which does not count at a release (24 of
-  30 in the whole run of r26, against 26 of 30 on earlier RTL); its own
-  bench gives the workload run alone (43.3% in r26), since gatesim repeats
-  every run on eight copies of the partition netlist. Among the six
-  survivors, one is in the new cut (`pick_live` stuck at 1: a forced pick
-  of a freed context, which the scheduler may never make while a run goes
-  on), two are the timers' flush terms that change only which context is
-  served first, and three (the lookup's invalidate-ready flag, the timers'
-  re-base head-moved term, one node of the skip slot's tree) have no
+  30 in the whole run of r26, 25 of 30 once the burst run skips to every
+  slot of the window, which caught a node of the skip slot's tree; 26 of
+  30 on earlier RTL); its own bench gives the workload run alone (43.3% in
+  r26), since gatesim repeats every run on eight copies of the partition
+  netlist. Of the five survivors, one is in the new cut (`pick_live` stuck
+  at 1: a forced pick of a freed context, which the scheduler may never
+  make while a run goes on), two are the timers' flush terms that change
+  only which context is served first, and two (the lookup's
+  invalidate-ready flag, the timers' re-base head-moved term) have no
   analysis yet. No better test was written for them.
 ## Checks the project writes
 
