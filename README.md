@@ -209,10 +209,10 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: 24 minutes on `3afc59e`, beside the partition's detailed route
-  (the top's mutants 26 of 30 and 19 of 20 in 1,084 s), 40.0 minutes on
-  `3792bd2` beside three layout runs. The commit that this README names as
-  its last CI run is given in the closing line below.
+  checkout: about 20 minutes on `4dfc940` (the top's mutants 26 of 30 and
+  19 of 20 in 936 s), 24 minutes on `3afc59e` beside the partition's
+  detailed route, 40.0 minutes on `3792bd2` beside three layout runs. The
+  commits after `4dfc940` change the README only.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -300,7 +300,8 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   add a load to a marked net from partitions 4 to 7; the stage's
   isolation check would then stop the flow, but the mark does not prevent
   it.
-- `make -j5 ci` takes 24 minutes on `3afc59e` beside a detailed route
+- `make -j5 ci` takes about 20 minutes on `4dfc940` and 24 minutes on
+  `3afc59e` beside a detailed route
   (40.0 on `3792bd2` beside three layout runs) against the 20-minute aim
   (about 12 minutes at `d289cd9`): the mutant check repeats the overrun
   and backpressure runs, which now carry the gap-skip, burst-loss and four
