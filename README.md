@@ -14,7 +14,7 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 The design is **not signed off**. The present partition RTL (`4728459`)
 has been routed and judged whole by `signoff run` (runs/r26); the top has
-not been built on it. After the last layouts the RTL, constraints and flow
+been built on its views only to the global route. After the last layouts the RTL, constraints and flow
 were mended: a gap skip moves a context's head to its first held slot in
 one step, and an arrival beyond the window of a context with nothing held
 re-bases that context instead of being returned (partition RTL of
