@@ -181,7 +181,12 @@ global route     -296.4 ps, -104.54 ns   -240.3 ps        2,032     58,659
 
 The global route ends with 2,032 overflow, 2,519 after the slew repair
 (r25 on the tree-stage views of r24: 849 and 1,000), most of it on M2, M4
-and M6. Its detailed route, final stages and sign-off were not run.
+and M6. Its detailed route, final stages and sign-off were not run. The
+congestion map of the global route (partitions and the keep-out read as
+full, since their layers are blocked) shows the load in the channels, the
+north margin and the top block area east of the keep-out:
+
+.. image:: img/pollux_rob_r26_7_route_global.png
 
 Not run on this partition: the top's detailed route, flat timing, the scan
 shift and four-state simulations of routed netlists, and the configuration
