@@ -98,17 +98,18 @@ signoff-partition: partition-final
 	-$(SIGNOFF) $(PARTITION_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rob_partition
 
 # The committed bump list, which the sign-off configuration includes, must be the one that the top's
-# power grid stage wrote.
+# power grid stage wrote. It is checked ahead of the top's later stages, so that a stale list stops a
+# serial make before the hours of the top's routing.
 power-sources: $(TOP_DIR)/3_pdn.odb
 	@cmp $(TOP_DIR)/power_sources.toml flow/pollux_rob/power_sources.toml \
 	  || { echo "flow/pollux_rob/power_sources.toml differs from the grid's: copy $(TOP_DIR)/power_sources.toml"; exit 1; }
 .PHONY: power-sources
 
-signoff-top: top-final power-sources signoff-partition
+signoff-top: power-sources top-final signoff-partition
 	$(SIGNOFF) $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/pollux_rob
 
 # IR drop of VDD with VDD_SW off
-signoff-sw-off: top-final power-sources signoff-partition
+signoff-sw-off: power-sources top-final signoff-partition
 	$(SIGNOFF) signoff/pollux_rob_sw_off.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/pollux_rob_sw_off
 
 # flat timing across both levels, every mode, slow and fast

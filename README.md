@@ -239,6 +239,15 @@ Closed:
   `VDD_SW` off, the floorplan and scan check with the SLVT share, and its `switched_rails` item on the routed top
   (`tests/cases/rails_bad`, run by `make check-final`). The ECO stage stops if a net loses its wire or a change is
   not a threshold swap; both stops were seen on real runs (runs/r06).
+- `flow/pollux_rob/power_sources.toml`, the bump feed points that the
+  top's sign-off configuration includes, is the one that the top's grid
+  stage writes for the present die of 632.88 x 341.28 um (VDD 1,184,
+  `VDD_SW` 408 and VSS 2,176 feed points, from 63, 21 and 72 bumps),
+  written by the grid stage of the flow of `279a564` on views of the placed
+  partition of the present RTL. `make signoff` compares the two (`make
+  power-sources`) ahead of the top's later stages and stops on a
+  difference. The figures of the routed tops of r20 and r21 were judged
+  with the feed points of their own die.
 
 Open (each miss has a row in `signoff/pending`, with its figure):
 
@@ -268,9 +277,7 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   (every partition pin off the M4 tracks, which that check tested for any
   macro); it now tests each pin on its own layer's tracks (`1509059`), and
   the top's floorplan then passes. Every figure of a routed top below is of
-  the earlier RTL. `flow/pollux_rob/power_sources.toml` was written for the
-  die of 328.32 um height and is written again by the top's grid stage
-  (`make power-sources`).
+  the earlier RTL, whose die was 632.88 x 328.32 um.
 - The partition's hold buffer stage routes the whole partition again in
   detail when any port path takes a buffer (111 minutes in r19); with no
   buffer it keeps the first route (`5424aa8`), as it did in r26.
@@ -436,7 +443,7 @@ SymbiYosys (`sby`).
 | `make partition-place`, `make partition-final` | the partition to placement, or to its routed database, netlist, SPEF and GDS (`FLOW_THREADS=N` on the command line sets each stage's threads, four by default; r26 used eight) |
 | `make partition-views` | the partition's LEF and one Liberty view a corner, from its routed database (`PARTITION_VIEW_SOURCE=5_place.odb` or `7_route_global.odb` for an earlier start of the top; views from the placed partition have no clock insertion delay and serve the top's placement only, r09) |
 | `make top-place`, `make top-final` | the top to placement, or to its routed database, netlist, SPEF and GDS |
-| `make -k signoff` | every level rebuilt to GDS, `signoff run` whole on both, flat timing, the floorplan check on the routed databases and the `VDD_SW`-off simulation |
+| `make -k signoff` | every level rebuilt to GDS, the committed bump list compared with the one that the top's grid stage writes (`make power-sources`), `signoff run` whole on both levels and on the `VDD_SW`-off configuration, flat timing, the floorplan check on the routed databases, the scan shift simulations, the four-state reset simulation and the `VDD_SW`-off simulation; it exits non-zero while a check fails, so while the items of `signoff/pending` are open |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff/` |
 | `make sw-off-sim`, `make sw-off-sim-bad` | four-state simulation with `VDD_SW` off, and its failing case |
 | `make upf-bad` | the power intent's isolation check on a copy that must fail |
