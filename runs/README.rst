@@ -103,6 +103,10 @@ partition, 4728459, 0.62   sign-off, whole  -3.3          -0.005    +1.5        
 top, on the views of r26   placement        -89.0         -12.49                         51,305     r26
 top, on the views of r26   clock tree       -252.2        -39.59                         58,220     r26
 top, on the views of r26   global route     -296.4        -104.54   -240.3    2,032      58,659     r26
+partition, make signoff    sign-off, whole  -3.3          -0.005    +1.5      0 DRC                 r27
+top, make signoff          global route     -296.4        -104.54   -240.3    2,032      58,659     r27
+top, make signoff          routed, ECO      -299.1        -73.48    -223.9    15,548 DRC 58,659     r27
+top, make signoff          sign-off, whole  -299.1        -70.18    -225.1                          r27
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -136,3 +140,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r24: the due read under held-back releases, and the partition laid out again (``r24_partition_due_read.rst``)
 * r25: the forced pick of the release engine, the partition to its detailed route, and macro pins on the M4 tracks (``r25_partition_forced_pick.rst``)
 * r26: the cut of an endless run, and the partition routed on the raised macros (``r26_partition_stream_cut.rst``)
+* r27: make signoff from a clean checkout, with the bump list of the present die (``r27_make_signoff.rst``)

@@ -12,10 +12,14 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 ![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
 
-The design is **not signed off**. The present partition RTL (`4728459`)
-has been routed and judged whole by `signoff run` (runs/r26); the top has
-been built on its views only to the global route. After the last layouts the RTL, constraints and flow
-were mended: a gap skip moves a context's head to its first held slot in
+The design is **not signed off**. `make -k signoff` from a clean checkout
+of `4aaeeeb` (runs/r27) rebuilt both levels of the present RTL to GDS and
+judged them: the partition's whole run ends `SIGNOFF OPEN` (slack, ir and
+mutants, the figures of r26), the top's `SIGNOFF FAIL` (22 checks pass;
+routing, drc, lvs, slack, clocks, electrical and levels are open, and
+record failed against the top figures of r21 that `runs/signoff.csv` then
+held), and flat timing fails in every mode. Since the routed tops of r20
+and r21, the RTL, constraints and flow were mended: a gap skip moves a context's head to its first held slot in
 one step, and an arrival beyond the window of a context with nothing held
 re-bases that context instead of being returned (partition RTL of
 `8bab169`), the APB slave takes the core-reset flag through a `pclk`
@@ -40,9 +44,11 @@ and fails four: slack (setup -1.3 ps at SS on two endpoints from
 `cfg_flush`, and -3.3 ps on the `st_init_done` output; hold met at
 +1.5 ps), ir (VSS 0.612% against the 0.6% share), mutants (24 of 30 in the
 partition's own draw, 25 with a later bench) and routing's pending row,
-which only asks for the row to be removed and is removed. The top was built
-on this partition's views only to its global route (2,032 overflow,
--296.4 ps); its last routed layouts (runs/r21) stand on older partitions.
+which only asks for the row to be removed and is removed. The same
+partition, rebuilt by `make signoff` (r27), gave the same figures. The top on
+its views (r27) ends its global route at 2,032 overflow, and the two passes
+of its detailed route at 15,548 markers; sign-off reads setup -299.1 ps and
+hold -225.1 ps, 14,058 routing violations and 356 shorts.
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -54,7 +60,9 @@ open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r26 come from the
+Figures are from the runs recorded in `runs/`. Those of r27 come from
+`make -k -j3 signoff` on a clean clone of `4aaeeeb` (RTL, bench, flow and
+configuration of that commit). Those of r26 come from the
 partition RTL of `4728459` with the flow of `3afc59e` to the hold buffer
 stage and of `533734f` for the ECO and final stages, judged whole by
 `signoff run --record` with the configuration of `3afc59e`; the bench and
@@ -105,9 +113,9 @@ is an estimate.
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
 | partition setup at placement | WNS within 5% of 833 ps | -18.6 ps on the present RTL (r26); -18.3 ps on the RTL of `f542464` (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | not met on the present RTL: setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26; on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
+| partition setup and hold, routed and extracted | 0 at SS and FF | not met on the present RTL: setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26, and the same in `make signoff` (r27); on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
-| top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r21, r20, r17, r12), flat timing (r20, r12) |
+| top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of the present RTL (r27, `make signoff`): setup -299.1 ps at SS (1,122 endpoints), -36.1 ps at FF; hold -209.1 ps at SS (3,389 endpoints), -225.1 ps at FF (4,519); flat timing on r27: setup -470.0 ps and hold -209.1 ps at SS, -189.7 ps and -225.1 ps at FF (func); sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r27, r21, r20, r17, r12), flat timing (r27, r20, r12) |
 | partition size | about 24,000 instances | 47,151 cells at synthesis (r26); 47,432 on the RTL of `f542464` (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,778 cells at synthesis, 50,621 placed | runs/r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
@@ -116,9 +124,9 @@ is an estimate.
 | routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r26) | runs/r26, r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 25 of 30 with the top's other eleven runs as an extra bench (24 of 30 in the whole run of r26, before the burst run's skips to every slot; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel, VDD within it, in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r21, r20, r17, r12), runs/r11, r14 |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel, VDD within it, in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.50%, VDD_SW 1.62%, VSS 1.70% on the present die and bump list (sign-off's whole run on the routed top of r27); VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r27, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
-| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run) | runs/r10, r12, r13, r15, r17, r20, r21 |
+| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run); on the present RTL, 2,032 overflow after the tree, 15,548 markers after two passes, 14,058 checker violations (32 of 36 items), drc 18 of 21 items, lvs 356 shorts (r27, whole run) | runs/r10, r12, r13, r15, r17, r20, r21, r27 |
 
 ## Status
 
@@ -209,10 +217,12 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: about 20 minutes on `4dfc940` (the top's mutants 26 of 30 and
-  19 of 20 in 936 s), 24 minutes on `3afc59e` beside the partition's
-  detailed route, 40.0 minutes on `3792bd2` beside three layout runs. The
-  commits after `4dfc940` change the README only.
+  checkout: 16 minutes on `4aaeeeb` beside the partition's global route
+  (the top's mutants in 912 s), about 20 minutes on `4dfc940` (the top's
+  mutants 26 of 30 and 19 of 20 in 936 s), 24 minutes on `3afc59e` beside
+  the partition's detailed route, 40.0 minutes on `3792bd2` beside three
+  layout runs. The commits after `4aaeeeb` change the README, the run
+  records, `runs/signoff.csv` and `signoff/pending` only.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
   partitions 4 to 7 to their clamp gates are marked `dont_touch` in every
@@ -265,18 +275,29 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   leaf (BUFx12, 105 fF), which the global route's estimates put 60 to 80
   ps after the registers, and the macros' 50 ps hold time then asks delay
   of every address and write data path.
-- The top has been built on the views of the partition of r26 only to its
-  global route (flow of `1509059`): placement -89.0 ps, tree -252.2 ps,
-  global route with 2,032 overflow (2,519 after the slew repair) at
-  -296.4 ps and hold -240.3 ps (r25, on older views: 1,000 and -301.0 ps),
-  so the top's congestion and timing remain as below. Its detailed route,
-  final stages and sign-off have not run, so the levels check, the
-  isolation checks of the detailed route, ECO and final stages, flat timing, the scan shift and four-state simulations on routed
-  netlists and the `VDD_SW`-off configuration have not run on it (row
-  `pollux_rob:levels`). The top's floorplan check failed on the new views
-  (every partition pin off the M4 tracks, which that check tested for any
-  macro); it now tests each pin on its own layer's tracks (`1509059`), and
-  the top's floorplan then passes. Every figure of a routed top below is of
+- The top of the present RTL (runs/r27, `make -k signoff` from a clean
+  checkout of `4aaeeeb`, on the views of the routed partition) repeats the
+  figures of r26 to its global route (placement -89.0 ps, tree -252.2 ps,
+  2,032 overflow, -296.4 ps); the two passes of its detailed route leave
+  15,548 markers (r21: 14,875), and the ECO stage reads -299.1 ps. Its
+  whole sign-off run fails routing (14,058 violations, 32 of 36 rule
+  items; 6,036 in the north channel, 3,399 in the north margin, 2,512 in
+  the top block area), drc (18 of 21 rule items), lvs (356 shorts), slack
+  (setup -299.1 ps at SS on 1,122 endpoints, -36.1 ps at FF; output setup
+  -142.8 ps on 101 of 204 ports; hold -209.1 ps at SS and -225.1 ps at FF
+  on 4,519 endpoints), clocks (port skew 85.7 ps at SS against 41.7 ps,
+  clock slew 202.9 ps at TT on 2 pins), electrical (555 pins over the slew
+  limit at SS, worst 4.50 ns on `_39000_/A`; ten inputs reach logic with
+  no buffer), and levels (the partition's run says OPEN). Flat timing
+  across both netlists reads setup -470.0 ps and hold -209.1 ps at SS,
+  -189.7 ps and -225.1 ps at FF, in func and func_sw_off alike, and hold
+  -209.1 ps and -204.1 ps in shift. The floorplan check on both routed
+  databases, the isolation checks of every stage, the scan shift
+  simulations of both levels (19 chains at the top), the four-state reset
+  simulation and the `VDD_SW`-off simulation pass. The top's floorplan
+  check failed on these views before (every partition pin off the M4
+  tracks, which that check tested for any macro); it tests each pin on its
+  own layer's tracks since `1509059`. The routed tops of r20 and r21 are of
   the earlier RTL, whose die was 632.88 x 328.32 um.
 - The partition's hold buffer stage routes the whole partition again in
   detail when any port path takes a buffer (111 minutes in r19); with no
@@ -369,22 +390,22 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   across both levels on r20: setup -525.7 ps and hold -242.4 ps at SS.
 - The static drop of VDD with `VDD_SW` off is not measured. The
   configuration with the rail off (`signoff/pollux_rob_sw_off.toml`, run
-  with `--only power,ir` on r21) reads VDD 1.64% and VSS 1.78%, but it
-  charges every `rob_partition` instance with the 45.2 mW of the
+  with `--only power,ir` by `make signoff` on r27) passes its drop items
+  (VDD 1.50%, `VDD_SW` 1.62%, VSS 1.70% against 1.8%; r21: VDD 1.64%, VSS
+  1.78%); that run failed only because its pending row named nothing that
+  fails, and the row is removed. But the run charges every `rob_partition` instance with the 45 mW of the
   partition's own run, in which eight partitions share the traffic. In the
   masked workload each of partitions 0 to 3 takes a quarter of it, so VDD
   carries more current than that run charges, and the current charged to
   partitions 4 to 7 reaches only `VDD_SW` and VSS. Measuring it needs the
   partition's power under the masked workload, charged to every instance.
-- The top's scan shift simulation fails on the routed top of r20:
-  synthesis had merged the four clamp register copies of `64ca66f`, which
-  share their next state, into one (`u_clamp7.clamp_local_reg`, whose
-  enable gate feeds all 636 clamp gates and is the worst slew pin at SS).
-  With the script taking the block area's register and one to four copies,
-  all 19 chains shift with their traced length and polarity, but the
-  clamp-closed phase fails on chains 8 to 15 (partitions 4 to 7), cause not
-  found (runs/r20). Synthesis now keeps the four copies; no layout has been
-  built from that yet.
+- The top's scan shift simulation, which failed on the routed top of
+  r20 in its clamp-closed phase, passes on the routed top of r27, where
+  synthesis keeps the four clamp register copies: all 19 chains shift with
+  their traced length and polarity, and `scan_out[15:8]` read 0 over 200
+  cycles with the clamps closed. The cause of the failure on r20 was not
+  found; the partitions are simulated there as their traced chains, which
+  the partition's own run shifts through its netlist.
 - The partition's hold stage routes the partition twice (118 minutes for the
   second), and its port paths keep only 1 to 3 ps of margin: the port
   budgets count from the register nearest the mean clock arrival, which a
