@@ -116,9 +116,22 @@ of the south row merge and on its release buffer's stored data.
 
 .. image:: img/pollux_rob_r27_9_final.png
 
+``signoff run signoff/pollux_rob.toml -j 8 --record`` on the same databases,
+with the partition's run of this make under ``build/signoff/rob_partition``
+(68 minutes), ended ``SIGNOFF OPEN`` with the same 22 checks passing and
+every failing check under its pending row, and wrote the top's figures into
+``runs/signoff.csv`` (the partition's rows, from r26, equal this make's
+partition run).
+
 Report excerpt (``build/signoff/pollux_rob/report.json`` of the top's run)::
 
     FAIL  record       21 of 28 items passed
     SIGNOFF FAIL pollux_rob (not signed off): 22 passed; failed: record;
       open: routing, drc, lvs, slack, clocks, electrical, levels;
       not applicable: frozen, antenna, rebuilt, faults
+
+and of the run with ``--record``::
+
+    SIGNOFF OPEN pollux_rob (not signed off): 22 passed; open: routing, drc,
+      lvs, slack, clocks, electrical, levels; not applicable: frozen,
+      antenna, rebuilt, faults, record

@@ -18,7 +18,9 @@ judged them: the partition's whole run ends `SIGNOFF OPEN` (slack, ir and
 mutants, the figures of r26), the top's `SIGNOFF FAIL` (22 checks pass;
 routing, drc, lvs, slack, clocks, electrical and levels are open, and
 record failed against the top figures of r21 that `runs/signoff.csv` then
-held), and flat timing fails in every mode. Since the routed tops of r20
+held; a whole run with `--record` on the same databases then ended
+`SIGNOFF OPEN` and wrote the top's figures of r27 there), and flat timing
+fails in every mode. Since the routed tops of r20
 and r21, the RTL, constraints and flow were mended: a gap skip moves a context's head to its first held slot in
 one step, and an arrival beyond the window of a context with nothing held
 re-bases that context instead of being returned (partition RTL of
