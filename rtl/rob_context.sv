@@ -175,7 +175,10 @@ module rob_context
              | ranked[3*CACHE_ENTRIES-1:2*CACHE_ENTRIES] | ranked[4*CACHE_ENTRIES-1:3*CACHE_ENTRIES];
   end
 
-  assign wanted_taken = ((victim & engine_wanted) != '0);
+  // The wanted entry is taken from the engine only by a fill in this cycle. With no
+  // fill the victim is unused, and holding the engine back on it could wait on a
+  // decision that the held engine itself keeps from coming.
+  assign wanted_taken = needs_entry && ((victim & engine_wanted) != '0);
 
   always_comb begin
     victim_valid = 1'b0;
