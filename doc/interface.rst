@@ -193,6 +193,9 @@ therefore leaves on ``out_*`` between 2 and 3 tick periods after the
 cycles when its context is the only one due in its partition. Contexts of
 one partition that are due together are served one at a time, and each one
 served earlier adds up to 6 cycles and one cycle for each slot it releases.
+While another connection's run goes on, a context whose state read is given
+up waits for that run again, until its own pick has waited 64 cycles, so
+each one served earlier can then add up to 67 cycles.
 While the outputs hold the partition's releases back, every step of that
 path waits longer. The descriptor that opens the gap waits behind the
 partition's earlier arrivals before it is judged, and the gap's age counts

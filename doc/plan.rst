@@ -628,10 +628,16 @@ read, the skip and the cycle that ends its run (6), and one cycle for each
 slot it releases. The forced state stays while any context is due on its
 timer. A later pick is therefore taken at the end of the run before it, and
 the 64-cycle wait is paid once, provided that the pick has been made by then
-(two cycles after the pick before it was taken). A pick that needs a state read is dropped
-while the window stage is full, and the window stage stays full while its
-cut-through waits for release room, so none of this holds while the merges
-hold back the partition's releases.
+(two cycles after the pick before it was taken) and its state read is not
+given up. The read is given up when the full window stage's oldest arrival
+belongs to another connection whose run goes on (the timer sweep in Where
+requests meet of the interface specification). The engine, idle with its
+pick blocked, then takes that connection's context again, and only a pick
+that has itself waited 64 cycles cuts a run, so the later pick is taken at
+most 2 + 64 + 1 = 67 cycles after the one before it. A pick that needs a
+state read is dropped while the window stage is full, and the window stage
+stays full while its cut-through waits for release room, so none of this
+holds while the merges hold back the partition's releases.
 
 Sizes and margins
 -----------------

@@ -394,8 +394,8 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   configuration with the rail off (`signoff/pollux_rob_sw_off.toml`, run
   with `--only power,ir` by `make signoff` on r27) passes its drop items
   (VDD 1.50%, `VDD_SW` 1.62%, VSS 1.70% against 1.8%; r21: VDD 1.64%, VSS
-  1.78%); that run failed only because its pending row named nothing that
-  fails, and the row is removed. But the run charges every `rob_partition` instance with the 45 mW of the
+  1.78%). It has no row in `signoff/pending`, because that run passes as
+  charged. But the run charges every `rob_partition` instance with the 45 mW of the
   partition's own run, in which eight partitions share the traffic. In the
   masked workload each of partitions 0 to 3 takes a quarter of it, so VDD
   carries more current than that run charges, and the current charged to
