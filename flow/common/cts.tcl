@@ -15,6 +15,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels 
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 detailed_placement
+if {[llength [info procs clock_cells_off_rail_ends]]} {
+  clock_cells_off_rail_ends
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # port budgets against the built tree

@@ -7,6 +7,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 estimate_parasitics -placement
 
+# output registers at their pins, where the level asks for it
+if {[llength [info procs output_registers_to_pins]]} {
+  output_registers_to_pins
+}
+
 # port buffers
 if {![info exists port_buffers]} {
   set port_buffers 0

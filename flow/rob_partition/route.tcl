@@ -38,3 +38,72 @@ set antenna_rounds 3
 set hold_buffers 1
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_buffer_margin 3.0
+
+# clock cells off the rail ends
+# A row that starts or ends beside a macro halo has no supply via between its end and the first
+# M5 strap inside it, up to 2.7 um away, and its M1 and M2 rails carry the current of the cells
+# there. Two clock buffers at such an end dropped VSS by 0.612% in runs/r26, against 0.6%
+# elsewhere at most 0.25%. Clock cells draw the most current, so each one that the tree places
+# there is moved onto the first strap and legalised again.
+proc clock_cells_off_rail_ends {} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend straps [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set clock_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        dict lappend clock_cells [[$inst getBBox] yMin] $inst
+        break
+      }
+    }
+  }
+
+  set moved 0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    set row_x0 [$area xMin]
+    set row_x1 [$area xMax]
+    set site [[$row getSite] getWidth]
+    set west_end $row_x0
+    set east_end $row_x1
+    foreach name {VDD VSS} {
+      set first $row_x1
+      set last $row_x0
+      foreach strap $straps {
+        lassign $strap net x0 y0 x1 y1
+        if {$net ne $name || $y0 > [$area yMax] || $y1 < [$area yMin] || $x0 < $row_x0 || $x1 > $row_x1} continue
+        set first [expr {min($first, $x0)}]
+        set last [expr {max($last, $x1)}]
+      }
+      set west_end [expr {max($west_end, $first)}]
+      set east_end [expr {min($east_end, $last)}]
+    }
+    if {![dict exists $clock_cells [$area yMin]]} continue
+    foreach inst [dict get $clock_cells [$area yMin]] {
+      set cell [$inst getBBox]
+      if {[$cell xMin] < $row_x0 || [$cell xMax] > $row_x1} continue
+      set x [$cell xMin]
+      if {$x < $west_end} {
+        set x [expr {$row_x0 + int(ceil(double($west_end - $row_x0) / $site)) * $site}]
+      } elseif {[$cell xMax] > $east_end} {
+        set x [expr {$row_x0 + int(floor(double($east_end - [$cell getDX] - $row_x0) / $site)) * $site}]
+      } else {
+        continue
+      }
+      puts "rail ends: [$inst getName] from [ord::dbu_to_microns [$cell xMin]] to [ord::dbu_to_microns $x] um at [ord::dbu_to_microns [$cell yMin]] um"
+      $inst setLocation $x [$cell yMin]
+      incr moved
+    }
+  }
+  puts "rail ends: $moved clock cells moved onto the first strap"
+}
