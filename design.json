@@ -75,7 +75,7 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=burst",
-      "+test=backpressure +stall_expiry +reorder_expiry +stream_expiry +entry_expiry",
+      "+test=backpressure +stall_expiry +reorder_expiry +stream_expiry +entry_expiry +overdue_cut",
       "+test=resets",
       "+test=power",
       "+test=tables",

@@ -137,9 +137,9 @@ order check. Seed 1 marks none and seed 2 marks two.
 ``+trace`` prints every transfer. ``+test=case +case=FILE`` runs a single case
 file.
 
-``+stall_expiry``, ``+reorder_expiry``, ``+stream_expiry`` and
-``+entry_expiry`` add the lone gap phases described under Runs to the
-backpressure run, which then ends with them in that order. Each of these
+``+stall_expiry``, ``+reorder_expiry``, ``+stream_expiry``, ``+entry_expiry``
+and ``+overdue_cut`` add the phases described under Runs to the backpressure
+run, which then ends with them in that order. Each of these
 names given as ``+test=`` runs its phase on a block fresh from reset, with
 any other phase that a plusarg asks for, in the same order. The phases ride
 on existing runs because the sign-off bench takes at most twelve runs. Each
@@ -225,7 +225,7 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        released by its gap's expiry, and GAP_SKIPS must rise by 240.
      - DR-5, DR-8, DR-11
    * - ``+test=backpressure`` ``+stall_expiry`` ``+reorder_expiry``
-       ``+stream_expiry`` ``+entry_expiry``
+       ``+stream_expiry`` ``+entry_expiry`` ``+overdue_cut``
      - In-order streams held by ``out_ready`` (40 descriptors to one connection
        for 150 cycles, 64 to a connection of partition 4 for 200 cycles that
        send PSN 0 after 1 to 15, so that they are stored and wait beyond the
@@ -274,7 +274,19 @@ together on the RTL, 7 s of it in ``tables`` and 6 s in ``overrun``.
        must leave no earlier than two tick periods after it entered and
        before the load stops, with other descriptors of its partition
        leaving after it, and GAP_SKIPS must rise by nine each time.
-     - DR-1, case 1, gap expiry under backpressure and beside a busy context
+       The overdue cut phase runs nine trials in partition 1 at TICK_PERIOD
+       100. An idle context whose state has left the context cache comes due
+       while ``out_ready`` is low and the release engine waits on a run with
+       its head held, so that its pick cuts the run after 64 cycles. Around
+       the cut an arrival beyond the window waits for its gap's skip, and
+       arrivals of two other cached contexts fill the window stage and the
+       context stage, so that the cache entry of the context cut off is the
+       only one that they leave free. The trials send those two arrivals one
+       cycle apart, so that one of them meets the cut. Once ``out_ready`` is
+       high again every descriptor must leave in order within 692 cycles, and
+       GAP_SKIPS must rise by one in each trial.
+     - DR-1, case 1, gap expiry under backpressure and beside a busy context,
+       a cut for an overdue pick against a full window stage
    * - ``+test=resets``
      - Core reset in mid-traffic with an APB read in flight and a descriptor
        offered during it: the read completes with the old or the reset

@@ -32,7 +32,7 @@ model = ["rtl/macro_models/fakeram_256x64.sv"]
 [[extra_bench]]
 top = "pollux_rob_tb"
 files = ["rtl/rob_sync.sv", "rtl/rob_reset_sync.sv", "rtl/rob_fifo.sv", "rtl/rob_rr_arbiter.sv", "rtl/rob_output_register.sv", "rtl/rob_ingress.sv", "rtl/rob_bcast.sv", "rtl/rob_row_merge.sv", "rtl/rob_merge.sv", "rtl/rob_clamp.sv", "rtl/rob_apb.sv", "rtl/rob_regs.sv", "rtl/rob_reset.sv", "rtl/pollux_rob.sv", "tb/rob_tb_pkg.sv", "tb/pollux_rob_tb.sv"]
-plusargs = ["+test=latency", "+test=random +seed=1", "+test=burst", "+test=backpressure", "+test=resets", "+test=power", "+test=tables", "+test=overrun", "+test=apb", "+test=murphi", "+test=random +seed=2", "+test=stall_expiry +reorder_expiry +stream_expiry +entry_expiry"]
+plusargs = ["+test=latency", "+test=random +seed=1", "+test=burst", "+test=backpressure", "+test=resets", "+test=power", "+test=tables", "+test=overrun", "+test=apb", "+test=murphi", "+test=random +seed=2", "+test=stall_expiry +reorder_expiry +stream_expiry +entry_expiry +overdue_cut"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -2587,6 +2587,97 @@ module pollux_rob_tb;
       end
   endtask
 
+  // Overdue cut. An idle context of partition 1 comes due while its state is out of the context
+  // cache and the release engine is held on a run of another context by a stalled egress. After
+  // 64 cycles its pick cuts the run, and the context cut off stays ready in cache entry 0. As the
+  // run is cut, an arrival beyond the window waits for its gap to be skipped, and arrivals of two
+  // other contexts fill the window stage and the context stage behind it, so that entries 1 to 3
+  // are all held there. The engine must still serve the context it cut off, then the skip, and
+  // every descriptor must leave in order once the egress moves again. The trials send the last
+  // two arrivals one cycle apart, so that one of them meets the cut.
+  localparam int CUT_PARTITION = 1;
+  localparam int CUT_TICK = 100;
+  localparam int CUT_TRIALS = 9;
+  localparam int CUT_FILLERS = 12;
+  localparam int CUT_SEND_CYCLE = 410;
+  localparam int CUT_STALL = 100;
+
+  task automatic overdue_cut_trial(input int step, output bit stopped);
+    int idle;
+    int filler;
+    int other;
+    int gapped;
+    int streamer;
+    longint origin;
+
+    empty_partitions($sformatf("before overdue cut trial %0d", step));
+
+    // a period of 1 ticks in every cycle, so that the next period counts from its own write
+    write_tick(1);
+    write_tick(CUT_TICK);
+    origin = cycle;
+
+    // The idle context takes cache entry 0, and the next three take entries 1 to 3 a tick
+    // later, so that none of them comes due before the cut.
+    idle = add_connection(CUT_PARTITION, 80, 0);
+    filler = add_connection(CUT_PARTITION, 81, 0);
+    other = add_connection(CUT_PARTITION, 82, 0);
+    gapped = add_connection(CUT_PARTITION, 83, 0);
+    streamer = add_connection(CUT_PARTITION, 84, 0);
+    while (cycle < origin + CUT_TICK / 2)
+      @(negedge clk);
+    offer(new_descriptor(idle, 0), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+    while (cycle < origin + CUT_TICK + 10)
+      @(negedge clk);
+    offer(new_descriptor(filler, 0), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+    offer(new_descriptor(other, 0), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+    offer(new_descriptor(gapped, 0), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+    wait_cycles(20);
+
+    // The egress stops, the filler's cut-throughs take most of the release credits, and the
+    // streamer's run from PSN 0 then stops with its head held. The streamer's first descriptor
+    // takes entry 0 from the idle context.
+    set_ready(READY_LOW, READY_HIGH, 0);
+    for (int psn = 1; psn <= CUT_FILLERS; psn++)
+      offer(new_descriptor(filler, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
+    for (int psn = 1; psn < WINDOW; psn++)
+      offer(new_descriptor(streamer, psn), EXPECT_RELEASE, psn, 1'b0, 1'b0);
+    offer(new_descriptor(streamer, 0), EXPECT_RELEASE, 0, 1'b0, 1'b0);
+
+    // PSN 16 opens a gap behind head 1, and PSN 17 waits beyond the window for its skip
+    while (cycle < origin + CUT_SEND_CYCLE - 30)
+      @(negedge clk);
+    offer(new_descriptor(gapped, WINDOW), EXPECT_RELEASE, 1, 1'b0, 1'b0);
+    offer(new_descriptor(gapped, WINDOW + 1), EXPECT_RELEASE, 2, 1'b0, 1'b0);
+
+    // the two arrivals that fill the window stage and the context stage
+    while (cycle < origin + CUT_SEND_CYCLE - CUT_TRIALS / 2 + step)
+      @(negedge clk);
+    offer(new_descriptor(filler, CUT_FILLERS + 1), EXPECT_RELEASE, CUT_FILLERS + 1, 1'b0, 1'b0);
+    offer(new_descriptor(other, 1), EXPECT_RELEASE, 1, 1'b0, 1'b0);
+
+    wait_cycles(CUT_STALL);
+    set_ready(READY_HIGH, READY_HIGH, 0);
+    wait_drain(3 * CUT_TICK + 3 * DUE_WAIT_CYCLES + 200,
+               $sformatf("overdue cut trial %0d, partition %0d stopped once out_ready rose", step,
+                         CUT_PARTITION));
+    stopped = live_total > 0;
+  endtask
+
+  task automatic test_overdue_cut(input int duplicates, input int overruns,
+                                  input int no_context, input int gap_skips);
+    bit stopped;
+    int trials;
+    trials = 0;
+    stopped = 1'b0;
+    while (trials < CUT_TRIALS && !stopped) begin
+      overdue_cut_trial(trials, stopped);
+      trials++;
+    end
+    if (!stopped)
+      expect_counters(duplicates, overruns, no_context, gap_skips + CUT_TRIALS);
+  endtask
+
   // counters left by the phases before, read once every partition is empty
   task automatic settle_counters(input string what, output logic [31:0] duplicates,
                                  output logic [31:0] overruns, output logic [31:0] no_context,
@@ -2601,18 +2692,19 @@ module pollux_rob_tb;
   endtask
 
   // Lone gap phases in this order, as the test name and plusargs ask, the stream phase with
-  // the outputs ready and then under backpressure. A phase after another is checked against
-  // the counters that the run left before it.
+  // the outputs ready and then under backpressure, and the overdue cut last. A phase after
+  // another is checked against the counters that the run left before it.
   task automatic expiry_phases(input string previous);
-    string names [5];
-    string phases [5];
+    string names [6];
+    string phases [6];
     logic [31:0] duplicates;
     logic [31:0] overruns;
     logic [31:0] no_context;
     logic [31:0] gap_skips;
-    names = '{"stall_expiry", "reorder_expiry", "stream_expiry", "stream_expiry", "entry_expiry"};
+    names = '{"stall_expiry", "reorder_expiry", "stream_expiry", "stream_expiry", "entry_expiry",
+              "overdue_cut"};
     phases = '{"stall expiry", "reorder expiry", "stream expiry",
-               "stream expiry under backpressure", "entry expiry"};
+               "stream expiry under backpressure", "entry expiry", "overdue cut"};
 
     // every counter is 0 after the reset
     duplicates = 0;
@@ -2629,7 +2721,8 @@ module pollux_rob_tb;
         1: test_reorder_expiry(duplicates, overruns, no_context, gap_skips);
         2: test_stream_expiry(duplicates, overruns, no_context, gap_skips);
         3: test_stream_stall_expiry(duplicates, overruns, no_context, gap_skips);
-        default: test_entry_expiry(duplicates, overruns, no_context, gap_skips);
+        4: test_entry_expiry(duplicates, overruns, no_context, gap_skips);
+        default: test_overdue_cut(duplicates, overruns, no_context, gap_skips);
       endcase
       previous = phases[index];
     end
@@ -2817,7 +2910,8 @@ module pollux_rob_tb;
 
   initial begin : expiry_process
     @(test_start);
-    if (test_name inside {"stall_expiry", "reorder_expiry", "stream_expiry", "entry_expiry"}) begin
+    if (test_name inside {"stall_expiry", "reorder_expiry", "stream_expiry", "entry_expiry",
+                          "overdue_cut"}) begin
       expiry_phases("");
       test_done = 1'b1;
     end
@@ -2837,7 +2931,7 @@ module pollux_rob_tb;
     @(test_start);
     if (!(test_name inside {"workload", "latency", "random", "burst", "backpressure", "resets", "power",
                             "tables", "overrun", "murphi", "apb", "stall_expiry", "reorder_expiry",
-                            "stream_expiry", "entry_expiry", "case"})) begin
+                            "stream_expiry", "entry_expiry", "overdue_cut", "case"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
