@@ -549,6 +549,67 @@ others are these.
   pending-write buffer, the table RAMs and the context state, and the
   sign-off's own proof left the mutant undecided.
 
+The partition's draw on the present RTL, with the top's other runs as an extra
+bench, left five survivors of 30 (25 caught) and one of 20 in control logic.
+Three trials were added for them, and the check then caught 27 of 30 (90%) and
+20 of 20.
+
+=========================================================== ==========================================
+Survivor                                                    Caught by
+=========================================================== ==========================================
+room test of the lookup for an invalidate stuck at 1        ``tables``, freeing among installs
+watch of pending-write entry 3 not updated while it drains  ``tables``, copy behind a stalled install
+flush term of the first-class set for context 1 stuck at 0  ``power``, flush beside a stream
+=========================================================== ==========================================
+
+* Freeing among installs. In partitions 1 and 6, eight connections age out
+  together while 24 new connections install back to back, and a copy of each
+  new connection's first descriptor, sent well within two tick periods, must
+  come back as a duplicate. With the room test stuck, a freed context's
+  invalidate takes the buffer entry that a lookup in flight kept for its
+  install, the install is lost, and the copy starts a second context.
+* Copy behind a stalled install. With the egress stopped for 80 cycles, a new
+  connection's install waits in the last entry of the table write buffer while
+  another connection streams 12 to 32 descriptors, and a copy of the new
+  connection's first descriptor is the last arrival. In the trial where the
+  window stage fills as the copy enters the second lookup cycle, the install
+  is drained to the table while the copy waits there, and the copy must still
+  find it.
+* Flush beside a stream. Partition 3 is flushed while one connection streams
+  into it and three others each hold a descriptor behind a gap. The held
+  descriptors must leave before the stream ends. With context 1 out of the
+  first class, the scheduler picks the streaming context every time and
+  context 1 waits until the stream stops.
+
+The three other survivors have no test.
+
+* The re-base term of the timers' head-moved input, stuck at 0, is equivalent.
+  A re-base stores its arrival beyond the window with nothing held, so it also
+  opens a gap, and the gap age is cleared on an opening gap unless the
+  gap-open bit is already set. That bit is set only together with a held slot
+  (a store, or a run that ends or leaves with another slot held), and the
+  release of the last held slot writes it to 0 on the same edge, so it is
+  never set while the window is empty. No proof was made. A probe in all 13
+  runs saw no re-base with the bit set, and with the mutant they print the
+  same figures and trial results.
+* The live test in the release engine's cut, stuck at 1, lets a pick of a
+  context that has been freed since the pick was made cut a run once it has
+  waited 64 cycles. Such a pick arises after a forced pick of a cached idle
+  context, because the scheduler makes its next pick from the due contexts of
+  the cycle before, while the engine frees the context and takes the cut
+  stream back. Without the mutant the stale pick stays until the run ends (137
+  cycles in ``entry_expiry`` in partitions 2 and 5) and is then dropped. The
+  mutant only idles the engine for two or three cycles in the middle of the
+  run, which made the last four lone gaps of those two phases leave 3 cycles
+  later, and the specification gives no release timing of a context that is
+  not due.
+* The flush term of the timers' timed set for context 51, stuck at 1, keeps
+  the release engine's forced state on while context 51 waits with a run to
+  release, as well as while contexts are due on their timers. This changes
+  only which context is served first and may add cycles between picks, for
+  which the specification gives no order or count. With it, every one of the
+  13 runs prints the same figures and trial results as without it.
+
 Checks outside the bench
 ------------------------
 

@@ -1670,6 +1670,126 @@ module pollux_rob_tb;
     wait_drain(400, "flush behind the last release credit");
   endtask
 
+  // Eight connections take a context each just after the tick period is written, so that
+  // they age out together about three tick periods later, while 24 new connections install
+  // into the table write buffer back to back. A copy of each new connection's first
+  // descriptor follows well within two tick periods, so it must find that connection's
+  // context and come back as a duplicate. The aged connections send again once they have
+  // been freed, and whatever context a copy then meets, a release must carry its own key.
+  task automatic free_among_installs(input int partition, input int tick);
+    localparam int AGED = 8;
+    localparam int FRESH = 24;
+    int aged [AGED];
+    int fresh [FRESH];
+    int fresh_handle [FRESH];
+    longint start;
+    empty_partitions("before freeing among installs");
+    write_tick(tick);
+    start = cycle;
+    for (int index = 0; index < AGED; index++) begin
+      aged[index] = add_connection(partition, index, 0);
+      send_psn(aged[index], 0, EXPECT_RELEASE);
+    end
+
+    // installs from a little before the third tick on
+    while (cycle - start < 3 * tick - 10)
+      @(negedge clk);
+    for (int index = 0; index < FRESH; index++) begin
+      fresh[index] = add_connection(partition, AGED + index, 0);
+      fresh_handle[index] = next_handle;
+      send_psn(fresh[index], 0, EXPECT_RELEASE);
+    end
+    for (int index = 0; index < FRESH; index++) begin
+      if (cycle - sent_cycle[fresh_handle[index]] > 2 * tick - 16)
+        fail($sformatf("copy of connection %0d sent %0d cycles after psn 0, too late to judge",
+                       fresh[index], cycle - sent_cycle[fresh_handle[index]]));
+      send_psn(fresh[index], 0, EXPECT_RETURN);
+    end
+
+    while (cycle - start < 7 * tick)
+      @(negedge clk);
+    for (int index = 0; index < AGED; index++) begin
+      send_psn(aged[index], 0, EXPECT_EITHER);
+      sent_loose[next_handle - 1] = 1'b1;
+    end
+    wait_drain(400, "freeing among table installs");
+  endtask
+
+  // A new connection installs behind three others, so that its install waits in the table
+  // write buffer while another connection streams in order. The egress is stopped for 80
+  // cycles, and a copy of the new connection's first descriptor is the last arrival. The
+  // stream length is swept so that in some trial the window stage fills just as the copy
+  // reaches its decision, and the install is written to the table while the copy waits
+  // there. The copy must find the install and come back as a duplicate.
+  task automatic copy_behind_stalled_install(input int partition, input int first_set,
+                                             input int length);
+    int stream;
+    int fresh [4];
+    stream = add_connection(partition, first_set, 0);
+    send_psn(stream, 0, EXPECT_RELEASE);
+    wait_cycles(20);
+    for (int index = 0; index < 4; index++)
+      fresh[index] = add_connection(partition, first_set + 1 + index, 0);
+    set_ready(READY_LOW, READY_HIGH, 80);
+    foreach (fresh[index])
+      send_psn(fresh[index], 0, EXPECT_RELEASE);
+    for (int psn = 1; psn <= length; psn++)
+      send_psn(stream, psn, EXPECT_RELEASE);
+    send_psn(fresh[3], 0, EXPECT_RETURN);
+    wait_drain(400, "copy behind a stalled install");
+  endtask
+
+  task automatic table_buffer_trials();
+    free_among_installs(1, 64);
+    free_among_installs(6, 64);
+    empty_partitions("before the copies behind stalled installs");
+    write_tick(TICK_RESET);
+    for (int length = 12; length <= 32; length++)
+      copy_behind_stalled_install(length % PARTITIONS, 5 * (length - 12), length);
+  endtask
+
+  // With FLUSH set for a partition, one connection streams into it in order while three
+  // others each hold one descriptor behind a gap. The flush must skip those gaps and release
+  // the held descriptors while the stream goes on, rather than once it has stopped.
+  task automatic flush_beside_stream(input int partition);
+    localparam int LENGTH = 150;
+    int stream;
+    int held [3];
+    bit streaming;
+    longint last_sent;
+    empty_partitions("before the flush beside a stream");
+    write_tick(TICK_RESET);
+    stream = add_connection(partition, 60, 0);
+    send_psn(stream, 0, EXPECT_RELEASE);
+    foreach (held[index]) begin
+      held[index] = next_handle;
+      send_psn(add_connection(partition, 61 + index, 0), 5, EXPECT_RELEASE);
+    end
+    wait_cycles(20);
+
+    streaming = 1'b1;
+    fork
+      begin
+        for (int psn = 1; psn <= LENGTH; psn++) begin
+          send_psn(stream, psn, EXPECT_RELEASE);
+          @(negedge clk);
+        end
+        last_sent = cycle;
+        streaming = 1'b0;
+      end
+    join_none
+    wait_cycles(10);
+    apb_write(REG_FLUSH, 32'(1) << partition);
+    while (streaming)
+      @(negedge clk);
+    apb_write(REG_FLUSH, 32'h0);
+    wait_drain(400, "flush beside a stream");
+    foreach (held[index])
+      if (sent_state[held[index]] == STATE_DONE && exit_cycle[held[index]] >= last_sent)
+        fail($sformatf("psn 5 (handle %0d) behind a gap left %0d cycles after the stream ended",
+                       held[index], exit_cycle[held[index]] - last_sent));
+  endtask
+
   task automatic test_tables();
     int first;
     int connection;
@@ -2871,6 +2991,7 @@ module pollux_rob_tb;
     @(test_start);
     if (test_name == "power") begin
       test_power();
+      flush_beside_stream(3);
       test_done = 1'b1;
     end
   end
@@ -2879,6 +3000,7 @@ module pollux_rob_tb;
     @(test_start);
     if (test_name == "tables") begin
       test_tables();
+      table_buffer_trials();
       test_done = 1'b1;
     end
   end
