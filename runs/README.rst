@@ -107,6 +107,11 @@ partition, make signoff    sign-off, whole  -3.3          -0.005    +1.5      0 
 top, make signoff          global route     -296.4        -104.54   -240.3    2,032      58,659     r27
 top, make signoff          routed, ECO      -299.1        -73.48    -223.9    15,548 DRC 58,659     r27
 top, make signoff          sign-off, whole  -299.1        -70.18    -225.1                          r27
+partition, 2e963dc         placement        +7.4          0                              53,053     r28
+partition, 2e963dc         clock tree       -1.0          -0.001    +4.6                 64,743     r28
+partition, 2e963dc         global route     -27.4         -0.26               0          66,318     r28
+partition, 2e963dc         detailed route                                     0 DRC                 r28
+partition, 2e963dc         sign-off, whole  -27.3         -0.117                                    r28
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -141,3 +146,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r25: the forced pick of the release engine, the partition to its detailed route, and macro pins on the M4 tracks (``r25_partition_forced_pick.rst``)
 * r26: the cut of an endless run, and the partition routed on the raised macros (``r26_partition_stream_cut.rst``)
 * r27: make signoff from a clean checkout, with the bump list of the present die (``r27_make_signoff.rst``)
+* r28: the partition of the engine mend, with clock cells off the rail ends and its status register at the pin (``r28_partition_engine_mend.rst``)
