@@ -7,9 +7,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 estimate_parasitics -placement
 
-# output registers at their pins, where the level asks for it
-if {[llength [info procs output_registers_to_pins]]} {
-  output_registers_to_pins
+# port registers at their pins, where the level asks for it
+if {[llength [info procs port_registers_to_pins]]} {
+  port_registers_to_pins
 }
 
 # port buffers

@@ -49,6 +49,18 @@ set buffer_total 0
 set short 0
 dict for {pin choices} $results {
   set choice [choose_port_path $choices $hold_buffer_margin]
+
+  # buffers only for hold
+  # A path that some choice without buffers gives its hold is left to the ECO, whose swaps need no
+  # routing. In runs/r28 one buffer on each of three such inputs, chosen for 1.7 ps of setup, cost a
+  # second detailed route and read 22 ps slower once routed.
+  if {[buffer_count $choice] > 0} {
+    set unbuffered [dict filter $choices script {name slacks} {expr {[buffer_count $name] == 0}}]
+    set other [choose_port_path $unbuffered $hold_buffer_margin]
+    if {[dict get $unbuffered $other hold] >= $hold_buffer_margin} {
+      set choice $other
+    }
+  }
   set slacks [dict get $choices $choice]
   if {[dict get $slacks hold] < $hold_buffer_margin || [dict get $slacks setup] < $hold_buffer_margin} {
     incr short

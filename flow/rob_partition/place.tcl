@@ -26,46 +26,59 @@ set repair_rounds 4
 # the scan enable tree is built by repair_design
 set repair_scan_enable 1
 
-# output registers at their pins
-# An output register whose state is also used inside is placed by its inside loads, and the
-# partition's status output st_init_done left its register 124 um from the pin: the wire took 37 ps,
-# and that port missed setup at SS by 3.3 ps in runs/r26. A register that drives an output through
-# inverters and buffers alone, and lies farther than port_register_reach from its pin, is moved
-# below the pin together with that chain, ahead of repair, which then buffers the inside loads.
-# Scan outputs have the shift budget of 4 ns and stay where the chain put them.
-set port_register_reach 60
-proc output_registers_to_pins {} {
+# port registers at their pins
+# The port budgets take a register at every pin, but the placer puts a port register by its inside
+# loads. The register of the status output st_init_done sat 124 um from its pin, whose wire took
+# 37 ps, and that port missed setup at SS by 3.3 ps in runs/r26; in runs/r28, with it moved, the
+# registers of ar_data[94] to [107] sat 55 um from theirs, and six of those inputs missed by up to
+# 26 ps. A register that a port reaches through inverters and buffers alone, and that lies farther
+# than port_register_reach from the pin, is moved below the pin together with that chain, ahead of
+# repair, which then buffers the inside loads. Scan outputs have the shift budget of 4 ns and stay
+# where the chain put them.
+set port_register_reach 40
+proc port_registers_to_pins {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set reach [ord::microns_to_dbu $::port_register_reach]
   set moved 0
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] eq "CLOCK"
         || [string match "$::scan_out_port*" [$bterm getName]]} continue
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    # the chain from the pin to its register
     set chain {}
-    set net [$bterm getNet]
     set register NULL
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set inst [$driver getInst]
+    while {$net ne "NULL"} {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set next [$net getFirstOutput]
+      } else {
+        set loads [$net getITerms]
+        set next [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+      }
+      if {$next eq "NULL"} break
+      set inst [$next getInst]
       set cell [[$inst getMaster] getName]
       if {[regexp {^(SDFH|DFFH|DFFL|SDFL)} $cell]} {
-        set register $inst
+        if {[$bterm getIoType] eq "OUTPUT" || [[$next getMTerm] getName] eq "D"} {
+          set register $inst
+        }
         break
       }
       if {![regexp {^(INV|BUF)} $cell]} break
       lappend chain $inst
       set net NULL
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$bterm getIoType] eq "OUTPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
           set net [$iterm getNet]
         }
       }
-      if {$net eq "NULL"} break
     }
     if {$register eq "NULL"} continue
+
     set box [$register getBBox]
     set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
     if {$distance <= $reach} continue
@@ -74,9 +87,9 @@ proc output_registers_to_pins {} {
     foreach inst [concat [list $register] $chain] {
       $inst setLocation $x $y
     }
-    puts [format "output registers: %s of %s moved %.1f um to its pin, with %d cells" [$register getName] \
+    puts [format "port registers: %s of %s moved %.1f um to its pin, with %d cells" [$register getName] \
       [$bterm getName] [ord::dbu_to_microns $distance] [llength $chain]]
     incr moved
   }
-  puts "output registers: $moved moved to their pins"
+  puts "port registers: $moved moved to their pins"
 }
