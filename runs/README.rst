@@ -112,6 +112,11 @@ partition, 2e963dc         clock tree       -1.0          -0.001    +4.6        
 partition, 2e963dc         global route     -27.4         -0.26               0          66,318     r28
 partition, 2e963dc         detailed route                                     0 DRC                 r28
 partition, 2e963dc         sign-off, whole  -27.3         -0.117                                    r28
+partition, port registers  placement        +7.4          0                              53,062     r29
+partition, port registers  clock tree       -0.8          -0.001    +2.8                 64,770     r29
+partition, port registers  global route     -55.2         -1.02     -8.1      0          66,542     r29
+partition, port registers  detailed route                                     0 DRC                 r29
+partition, port registers  sign-off, whole  -11.8         -0.018                                    r29
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -147,3 +152,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r26: the cut of an endless run, and the partition routed on the raised macros (``r26_partition_stream_cut.rst``)
 * r27: make signoff from a clean checkout, with the bump list of the present die (``r27_make_signoff.rst``)
 * r28: the partition of the engine mend, with clock cells off the rail ends and its status register at the pin (``r28_partition_engine_mend.rst``)
+* r29: the partition with every port register at its pin (``r29_partition_port_registers.rst``)

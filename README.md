@@ -12,17 +12,33 @@ Partitions 4 to 7 sit on a switchable rail, `VDD_SW`, behind clamps.
 
 ![routed top, r20](runs/img/pollux_rob_r20_9_final.png)
 
-The design is **not signed off**. `make -k signoff` from a clean checkout
-of `4aaeeeb` (runs/r27) rebuilt both levels of the present RTL to GDS and
-judged them: the partition's whole run ends `SIGNOFF OPEN` (slack, ir and
-mutants, the figures of r26), the top's `SIGNOFF FAIL` (22 checks pass;
-routing, drc, lvs, slack, clocks, electrical and levels are open, and
-record failed against the top figures of r21 that `runs/signoff.csv` then
-held; a whole run with `--record` on the same databases then ended
-`SIGNOFF OPEN` and wrote the top's figures of r27 there), and flat timing
-fails in every mode. Since the routed tops of r20
-and r21, the RTL, constraints and flow were mended: a gap skip moves a context's head to its first held slot in
-one step, and an arrival beyond the window of a context with nothing held
+The design is **not signed off**. The partition RTL of `2e963dc`, which
+mends a stop of the release engine after a run cut, was laid out from RTL
+to GDS twice and judged whole by `signoff run` (runs/r28, r29). The second
+layout (r29), with every port register placed at its pin, meets every port
+path and passes 25 checks of its whole run, routing, drc, lvs, ir (VSS
+0.318%) and mutants (27 of 30) among them. It misses slack by 11.8 ps at
+SS on three register file reads into the window stage, whose macro clock
+leaf is overloaded, and electrical on five pins over the slew limit behind
+hold buffers (rows `rob_partition:slack` and `rob_partition:electrical`).
+The first (r28) had passed ir and mutants too, and missed slack by 27.3 ps
+on input ports whose registers lay far from their pins.
+
+The top has not been laid out on a partition of this RTL. The last
+finished top layout is that of r27 (`make -k signoff` on a clean clone of
+`4aaeeeb`), built on the views of the routed partition of RTL `4728459`,
+the partition RTL before the mend, with top RTL `5bf4ad8`. Its whole run
+ends `SIGNOFF OPEN` with 22 checks passing. Routing (14,058 violations),
+drc (18 of 21 rule items), lvs (356 shorts), slack (setup -299.1 ps, hold
+-225.1 ps), clocks (port skew 85.7 ps), electrical (555 slew pins) and
+levels are open, and flat timing fails in every mode. In routing, drc,
+lvs, setup, hold, port skew and flat hold these figures are worse than
+those of the top of r21 on the signed-off partition of r19 (flat timing:
+r20).
+
+Since the routed tops of r20 and r21, the RTL, constraints and flow were
+mended: a gap skip moves a context's head to its first held slot in one
+step, and an arrival beyond the window of a context with nothing held
 re-bases that context instead of being returned (partition RTL of
 `8bab169`), the APB slave takes the core-reset flag through a `pclk`
 register of its own (`5bf4ad8`), the `func_sw_off` constraints hold each
@@ -31,26 +47,11 @@ nets from partitions 4 to 7 to their clamps and checks isolation up to the
 final database (`b7343c4`), a due context outside the context cache waits
 for room in the window stage instead of being dropped from the timer
 sweep's pick (`f167bc5`), once its pick has waited 64 cycles the release
-engine takes it whatever cached contexts are ready (`f542464`), and a run
-that would not end, because its connection stays ahead of its head, is cut
-after its next slot for such a pick (`ca56a05`, `4728459`, the present
-partition RTL).
-
-On the outline of 196.56 x 99.36 um with every macro raised onto the M4
-tracks (`298f81e`), at placement density 0.62, the partition of the present
-RTL (runs/r26) places at -18.6 ps, builds its tree at -23.8 ps, ends its
-global route without overflow, and routes in detail to 0 markers in 45
-minutes. Its whole sign-off run with `--record` (flow of `533734f` for the
-ECO and final stages) passes 23 checks, routing, drc and lvs among them,
-and fails four: slack (setup -1.3 ps at SS on two endpoints from
-`cfg_flush`, and -3.3 ps on the `st_init_done` output; hold met at
-+1.5 ps), ir (VSS 0.612% against the 0.6% share), mutants (24 of 30 in the
-partition's own draw, 25 with a later bench) and routing's pending row,
-which only asks for the row to be removed and is removed. The same
-partition, rebuilt by `make signoff` (r27), gave the same figures. The top on
-its views (r27) ends its global route at 2,032 overflow, and the two passes
-of its detailed route at 15,548 markers; sign-off reads setup -299.1 ps and
-hold -225.1 ps, 14,058 routing violations and 356 shorts.
+engine takes it whatever cached contexts are ready (`f542464`), a run that
+would not end, because its connection stays ahead of its head, is cut
+after its next slot for such a pick (`ca56a05`, `4728459`), and the
+engine's take of the entry that such a cut leaves ready is held back only
+by a cache fill that is under way (`2e963dc`, the present partition RTL).
 
 The earlier layouts stand for the RTL of `e1dfc89` (partition) and
 `64ca66f` (top) only. Their partition was signed off (runs/r19: `SIGNOFF
@@ -59,10 +60,13 @@ PASS`, setup +2.2 ps at SS, hold +1.0 ps at FF), and the top built on it
 `--record`, with routing, drc, lvs, slack, clocks and electrical open
 (setup -289.1 ps, hold -108.0 ps at SS, 13,806 routing violations). The
 open items are listed below and in `signoff/pending`.
-
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r27 come from
+Figures are from the runs recorded in `runs/`. Those of r28 come from the
+partition RTL of `2e963dc` with the flow of `a7c4e45`, judged whole by
+`signoff run --record` with the configuration and bench of `aed0384`;
+those of r29 from the same RTL with the flow of `4446454`, judged by the
+same configuration and bench. Those of r27 come from
 `make -k -j3 signoff` on a clean clone of `4aaeeeb` (RTL, bench, flow and
 configuration of that commit). Those of r26 come from the
 partition RTL of `4728459` with the flow of `3afc59e` to the hold buffer
@@ -113,20 +117,20 @@ is an estimate.
 | ingress rate, workload run | at least 1.0 per cycle | 1.0 | bench `+test=workload` |
 | latency of an in-order descriptor | at most 20 cycles | 17 edges to `out_valid`, so it leaves at the 18th | bench `+test=latency` |
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
-| partition setup at placement | WNS within 5% of 833 ps | -18.6 ps on the present RTL (r26); -18.3 ps on the RTL of `f542464` (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
+| partition setup at placement | WNS within 5% of 833 ps | +7.4 ps on the present RTL (r28, r29); -18.6 ps on the RTL of `4728459` (r26); -18.3 ps on the RTL of `f542464` (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | not met on the present RTL: setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26, and the same in `make signoff` (r27); on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
+| partition setup and hold, routed and extracted | 0 at SS and FF | not met on the present RTL: setup -27.3 ps at SS on 9 input endpoints, hold met, in the whole run of r28, and -11.8 ps at SS on 3 register file reads with every port path met in that of r29; on the RTL of `4728459` setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26, and the same in `make signoff` (r27); on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the routed top of the present RTL (r27, `make signoff`): setup -299.1 ps at SS (1,122 endpoints), -36.1 ps at FF; hold -209.1 ps at SS (3,389 endpoints), -225.1 ps at FF (4,519); flat timing on r27: setup -470.0 ps and hold -209.1 ps at SS, -189.7 ps and -225.1 ps at FF (func); sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r27, r21, r20, r17, r12), flat timing (r27, r20, r12) |
-| partition size | about 24,000 instances | 47,144 synthesized cells as sign-off counts them in `make signoff` (r27); 47,151 at synthesis in the flow's report (r26); 47,432 on the RTL of `f542464` (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
+| partition size | about 24,000 instances | 47,305 synthesized cells as sign-off counts them in the whole runs of r28 and r29 (44,431 without buffers and ties); 47,144 in `make signoff` (r27); 47,151 at synthesis in the flow's report (r26); 47,432 on the RTL of `f542464` (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,882 synthesized cells and 47,098 placed as sign-off counts them (r27); 33,778 at synthesis, 50,621 placed (r09) | runs/r27, r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
 | SLVT share | at most 35% | 12.1% in the routed partition of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
-| routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r26) | runs/r26, r09, sign-off |
+| routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r28, r29) and on that of `4728459` (r26) | runs/r26, r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 25 of 30 with the top's other eleven runs as an extra bench (24 of 30 in the whole run of r26, before the burst run's skips to every slot; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel, VDD within it, in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.50%, VDD_SW 1.62%, VSS 1.70% on the present die and bump list (sign-off's whole run on the routed top of r27); VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r27, r21, r20, r17, r12), runs/r11, r14 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `2e963dc` with the bench of `4446454` (CI run), and on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 27 of 30, 20 of 20 with the top's other eleven runs as an extra bench in the whole run of r28 (the bench of `aed0384`; 24 of 30 in the whole run of r26; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.361%, VSS 0.318% in the whole runs of r28 and r29, with the clock cells off the rail ends; VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.50%, VDD_SW 1.62%, VSS 1.70% on the present die and bump list (sign-off's whole run on the routed top of r27); VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r27, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run); on the present RTL, 2,032 overflow after the tree, 15,548 markers after two passes, 14,058 checker violations (32 of 36 items), drc 18 of 21 items, lvs 356 shorts (r27, whole run) | runs/r10, r12, r13, r15, r17, r20, r21, r27 |
 
@@ -144,8 +148,8 @@ Closed:
   about 30 minutes to under 2, and the top's bench check from about 35
   minutes to 2 min 51 s. Mutants pass at the top (26 of 30, 19 of 20 in
   control logic on the present RTL), and coverage passes. The partition's
-  own draw with the top's runs as an extra bench fails on the present RTL
-  (25 of 30, see Open).
+  own draw with the top's runs as an extra bench passes on the present RTL
+  (27 of 30, 20 of 20, with three trials of `aed0384` for its survivors).
 - A due context outside the context cache is no longer dropped from the
   timer sweep's pick while the window stage is full (commit `f167bc5`), and
   once its pick has waited 64 cycles the release engine takes it at the end
@@ -177,8 +181,25 @@ Closed:
   stream runs). The `entry_expiry` phase repeats a shorter stream in every
   partition with the stream in each cache entry, for a mutant of the cut's
   cache ready bit. The latency and throughput figures are unchanged.
+- After a run cut, the release engine could stop for good: the cut leaves
+  its context ready in a cache entry that nothing pins, the replacement
+  choice falls on that entry, and the engine's take of it was refused
+  although no fill was under way, while the state read waited for room in
+  the full window stage and the window stage's oldest arrival waited for
+  the engine. The context stage now takes the engine's wanted entry only
+  for a fill in that cycle (`2e963dc`). The bench's overdue cut phase
+  (nine trials in partition 1 that fill the window and context stages
+  around a cut for an overdue pick of an uncached context) stops in its
+  third trial on the RTL before `2e963dc`, with 11 descriptors
+  outstanding, and passes on it (`b1f86d1`); all twelve bench runs pass,
+  and the latency, throughput and expiry figures are unchanged. The
+  interface specification (Gaps and idle contexts) and the plan (Gap
+  expiry) give the bound for contexts due together while another
+  connection's run goes on: each one served earlier can add up to 67
+  cycles, since a context whose state read is given up waits for that run
+  until its own pick has waited 64 cycles (`da23e96`).
 - The RTL is frozen again after the mends: the partition at commit
-  `4728459`, the top at `5bf4ad8`. The plan derives the outline from the
+  `2e963dc`, the top at `5bf4ad8`. The plan derives the outline from the
   placed partition: 196.56 x 99.36 um, die 632.88 x 341.28 um, keep-out
   from x = 210.96 to 337.54 um and y = 0 to 113.76 um (the earlier RTL of
   `e1dfc89` fitted 196.56 x 95.04 um).
@@ -187,7 +208,7 @@ Closed:
   `runs/signoff.csv`) ended `SIGNOFF PASS` with all 27 applicable checks
   passing (18 minutes), static drop 0.36% against its 0.6% share, power
   45.2 mW, 12.1% SLVT. The partition of the present RTL was routed and
-  judged whole in r26 (see the first paragraph and Open).
+  judged whole in r28 and r29 (see the first paragraph and Open).
 - The top runs from RTL to GDS (runs/r12): the routed top of r10 went
   through the ECO and final stages (131,726 fill cells) to a 195 MB GDS, and
   the floorplan and scan check passes on both routed databases. Its whole
@@ -219,11 +240,12 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: 16 minutes on `4aaeeeb` beside the partition's global route
+  checkout: 19 minutes on `4446454` and 20 minutes on `aed0384` beside the
+  partition's layout, 16 minutes on `4aaeeeb` beside the partition's global route
   (the top's mutants in 912 s), about 20 minutes on `4dfc940` (the top's
   mutants 26 of 30 and 19 of 20 in 936 s), 24 minutes on `3afc59e` beside
   the partition's detailed route, 40.0 minutes on `3792bd2` beside three
-  layout runs. The commits after `4aaeeeb` change the README, the run
+  layout runs. The commits after `4446454` change the README, the run
   records, `runs/signoff.csv` and `signoff/pending` only.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
@@ -263,22 +285,27 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`, with its figure):
 
-- The partition of the present RTL is not signed off (runs/r26). Its
-  whole run fails slack by 1.3 ps on two endpoints from `cfg_flush` to
-  `flush_reg` and by 3.3 ps on the `st_init_done` output, both at SS, with
-  every path cell already in SLVT where the ECO could reach it; the first
-  ECO had left -19.0 ps on the register file's reads, whose clock leaf,
-  shared with both tables, was 54 ps late, and taking that leaf to SLVT
-  (`533734f`) mended those. Its VSS drop is 0.612% against the 0.6% share,
-  at a clock buffer at the foot of a macro channel on the south edge. Rows
-  `rob_partition:slack`, `rob_partition:ir` and `rob_partition:mutants`
-  carry these. The route stage's hold repair on the global route took 37
-  minutes: the tables and register file hang on one overloaded macro
-  leaf (BUFx12, 105 fF), which the global route's estimates put 60 to 80
-  ps after the registers, and the macros' 50 ps hold time then asks delay
-  of every address and write data path.
-- The top of the present RTL (runs/r27, `make -k signoff` from a clean
-  checkout of `4aaeeeb`, on the views of the routed partition) repeats the
+- The partition of the present RTL is not signed off (runs/r29). Its
+  whole run fails slack by 11.8 ps at SS on three endpoints, all reads of
+  the register file into the window stage: the register file and a table
+  way hang on one macro clock leaf (BUFx12 in SLVT, 84.5 fF, 94 ps of
+  slew), which clocks the register file 56 ps after the capturing
+  register, and the read itself takes 240 ps. It fails electrical on five
+  pins over the slew limit at SS (worst 407 ps against 320 ps), on nets
+  that hold buffers of the route stage drive, since that stage's hold
+  repair comes after its slew repair. Rows `rob_partition:slack` and
+  `rob_partition:electrical` carry these. Three layouts have now missed
+  partition slack, each for its own cause: r26 on the RTL of `4728459`
+  (-1.3 ps on `cfg_flush`, -3.3 ps on `st_init_done`), r28 (-27.3 ps on
+  inputs whose registers lay 55 um from their pins, three of them slowed
+  by hold buffers chosen for setup) and r29. The partition's scan shift
+  simulation and the floorplan check pass on r29 (9.5% SLVT). The route
+  stage's hold repair on the global route took 50 minutes in r29 (37 in
+  r28): the macros' 50 ps hold time asks delay of every address and write
+  data path behind the late macro leaves.
+- The last finished top (runs/r27, `make -k signoff` from a clean
+  checkout of `4aaeeeb`, on the views of the routed partition of RTL
+  `4728459`, before the engine mend) repeats the
   figures of r26 to its global route (placement -89.0 ps, tree -252.2 ps,
   2,032 overflow, -296.4 ps); the two passes of its detailed route leave
   15,548 markers (r21: 14,875), and the ECO stage reads -299.1 ps. Its
@@ -302,8 +329,10 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   own layer's tracks since `1509059`. The routed tops of r20 and r21 are of
   the earlier RTL, whose die was 632.88 x 328.32 um.
 - The partition's hold buffer stage routes the whole partition again in
-  detail when any port path takes a buffer (111 minutes in r19); with no
-  buffer it keeps the first route (`5424aa8`), as it did in r26.
+  detail when any port path takes a buffer (111 minutes in r19, 40 in
+  r28); with no buffer it keeps the first route (`5424aa8`), as it did in
+  r26 and r29. Since `4446454` it chooses a buffer only where no choice
+  without one meets the path's hold.
 - The mended skip and re-base logic lengthens paths from the window
   stage's pointer register: a synthesis netlist with ideal wires read 955
   to 1,184 ps on them against 694 to 857 ps before, and the partition
@@ -351,7 +380,7 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   connection with an empty window has a copy of its last released PSN and
   two new PSNs waiting in the FIFO behind a stall on `cr_ready`, the flush
   frees its context, and the copy allocates a new context and is released a
-  second time (229 of 364 trials fail on `4728459`, all of them this way). When firmware
+  second time (229 of 364 trials fail on `2e963dc`, all of them this way). When firmware
   sets INGRESS_HOLD and waits for PATH_EMPTY before the flush, as the
   specification asks, the FIFO had drained before the flush arrived in every
   trial (`+firmware`, 164 trials).
@@ -422,18 +451,24 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   equivalent at the ports there.
 - Both levels are far above their size estimates (runs/r01). `WINDOW` stays
   at 16: no accepted depth brings the partition near its estimate.
-- The partition's mutants fail on the present RTL even with the top's
-  other runs as an extra bench, which does not count at a release (24 of
-  30 in the whole run of r26, 25 of 30 once the burst run skips to every
-  slot of the window, which caught a node of the skip slot's tree; 26 of
-  30 on earlier RTL); its own bench gives the workload run alone (43.3% in
-  r26), since gatesim repeats every run on eight copies of the partition
-  netlist. Of the five survivors, one is in the new cut (`pick_live` stuck
-  at 1: a forced pick of a freed context, which the scheduler may never
-  make while a run goes on), two are the timers' flush terms that change
-  only which context is served first, and two (the lookup's
-  invalidate-ready flag, the timers' re-base head-moved term) have no
-  analysis yet. No better test was written for them.
+- The partition's mutant check passes with the top's other runs as an
+  extra bench (27 of 30, 20 of 20 in control logic, whole run of r28),
+  which does not count at a release: its own bench gives the workload run
+  alone (43.3%), since gatesim repeats every run on eight copies of the
+  partition netlist. Of its three survivors, the timers' re-base
+  head-moved term is argued to be equivalent (verification plan, Mutant
+  check; no proof was made), and the cut's live test and the timed flush
+  term of context 51 only move release timing that the specification does
+  not bound. While the cut keeps a stale pick of a freed context until the
+  run ends (137 cycles in the `entry_expiry` phase), no other due context
+  can be picked; no case was found in which this breaks the expiry bound,
+  and none was proved.
+- The bench's overdue cut phase reaches the state of the engine hang by
+  alignment: it stops on the RTL before `2e963dc` for send cycles 405 to
+  414 around the 410 it uses, and nothing in the bench flags it if a
+  change of earlier phases or of the RTL's timing moves that window. It
+  runs at `WINDOW` = 16 only, as the whole bench does; a scratch build at
+  32 also stopped on the old RTL and passed on the mended one.
 ## Checks the project writes
 
 `signoff run` is the sign-off. The project's own scripts stand in only where
