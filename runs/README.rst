@@ -117,6 +117,8 @@ partition, port registers  clock tree       -0.8          -0.001    +2.8        
 partition, port registers  global route     -55.2         -1.02     -8.1      0          66,542     r29
 partition, port registers  detailed route                                     0 DRC                 r29
 partition, port registers  sign-off, whole  -11.8         -0.018                                    r29
+top, on the views of r29   placement        -116.1        -15.22    -30.8                51,287     r30
+top, on the views of r29   clock tree       -278.8        -40.62    -130.1               58,208     r30
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -153,3 +155,4 @@ the placed database), or the detailed router's final marker count (DRC).
 * r27: make signoff from a clean checkout, with the bump list of the present die (``r27_make_signoff.rst``)
 * r28: the partition of the engine mend, with clock cells off the rail ends and its status register at the pin (``r28_partition_engine_mend.rst``)
 * r29: the partition with every port register at its pin (``r29_partition_port_registers.rst``)
+* r30: the top on the views of r29, to its clock tree (``r30_top_on_r29.rst``)

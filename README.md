@@ -24,7 +24,10 @@ hold buffers (rows `rob_partition:slack` and `rob_partition:electrical`).
 The first (r28) had passed ir and mutants too, and missed slack by 27.3 ps
 on input ports whose registers lay far from their pins.
 
-The top has not been laid out on a partition of this RTL. The last
+The top has not been laid out on a partition of this RTL: on the views
+of r29 it was built to its clock tree only (runs/r30: placement -116.1 ps,
+tree -278.8 ps against -89.0 and -252.2 ps in r27, hold repair at its limit),
+and the bump feed points of its grid equal the committed list. The last
 finished top layout is that of r27 (`make -k signoff` on a clean clone of
 `4aaeeeb`), built on the views of the routed partition of RTL `4728459`,
 the partition RTL before the mend, with top RTL `5bf4ad8`. Its whole run
@@ -66,7 +69,7 @@ Figures are from the runs recorded in `runs/`. Those of r28 come from the
 partition RTL of `2e963dc` with the flow of `a7c4e45`, judged whole by
 `signoff run --record` with the configuration and bench of `aed0384`;
 those of r29 from the same RTL with the flow of `4446454`, judged by the
-same configuration and bench. Those of r27 come from
+same configuration and bench. Those of r30 come from `c016639`, the top on r29's views. Those of r27 come from
 `make -k -j3 signoff` on a clean clone of `4aaeeeb` (RTL, bench, flow and
 configuration of that commit). Those of r26 come from the
 partition RTL of `4728459` with the flow of `3afc59e` to the hold buffer
