@@ -33,3 +33,5 @@ The top on this partition starts 27 ps worse at placement and after the tree
 than on that of r27. Its tree stage reaches the same hold buffer limit, so the
 hold misses of r27 (-225.1 ps at FF, between registers whose clock branches
 detour between the north and south channels) are expected again.
+
+.. image:: img/pollux_rob_r30_6_cts.png
