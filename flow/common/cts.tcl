@@ -13,6 +13,9 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
+if {[llength [info procs clock_pins_own_leaves]]} {
+  clock_pins_own_leaves
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 if {[llength [info procs clock_cells_off_rail_ends]]} {

@@ -70,6 +70,12 @@ if {$route_repair_design} {
 if {$route_repair} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
   repair_timing -hold -hold_margin $hold_margin
+  # The hold buffers come after the slew repair above, and on the routed partition of runs/r29 a
+  # BUFx2 hold buffer drove a net of two buffers 38 um apart at a slew of 407 ps against 320 ps,
+  # so their nets are repaired again.
+  if {$route_repair_design} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/7_route_global.congestion_timing.rpt {*}$route_congestion

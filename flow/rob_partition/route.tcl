@@ -11,6 +11,61 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 10
 set clock_cluster_diameter 30
 
+# the register file's read clock on a leaf of its own
+# The tree balances the macros' clock pins against the registers, and put the register file's read
+# and write clocks and a table way on one BUFx12 leaf of 84.5 fF. Its read takes 240 ps at SS, and
+# its reads into the window stage missed setup by 11.8 ps in runs/r29 with the read clock 56 ps
+# after the capturing register's, while its read address had at least 72 ps before its hold
+# buffers. Each clock pin listed here is moved to a BUFx12 of its own beside the pin, driven from
+# the net that drives its leaf, so that it skips the shared leaf's delay and slew; write paths
+# keep their clock.
+set own_leaf_clock_pins {u_context.u_rf.u_macro/rclk}
+proc clock_pins_own_leaves {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set count 0
+  foreach name $::own_leaf_clock_pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set leaf_net [$pin getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    set feed_net ""
+    foreach input [$leaf getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set feed_net [$input getNet]
+      }
+    }
+    if {$feed_net eq ""} {
+      error "own leaves: [$leaf getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_own_$count]
+    set net [odb::dbNet_create $block clknet_own_$count]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $feed_net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $net
+      }
+    }
+    $pin disconnect
+    $pin connect $net
+    # beside the macro's edge that holds the pin
+    set box [$pin getBBox]
+    set outline [$inst getBBox]
+    if {[$box xMin] + [$box xMax] < [$outline xMin] + [$outline xMax]} {
+      set x [expr {[$outline xMin] - [$master getWidth] - 2000}]
+    } else {
+      set x [expr {[$outline xMax] + 2000}]
+    }
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "own leaves: $name from [$leaf getName] ([[$leaf getMaster] getName]) to [$buffer getName], fed from [$feed_net getName]"
+    incr count
+  }
+}
+
 # global route
 # The detailed router clears a few dozen overflowed tiles in its first passes. With the
 # mended window RTL the global route ended at 42 after its 100 rounds, all on the east
