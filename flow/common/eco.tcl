@@ -87,6 +87,11 @@ if {[info exists ::env(ECO_CHOOSE)]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/8_eco_before.spef
   read_spef $build_dir/8_eco_before.spef
+  # The port budgets count from the register nearest the mean clock arrival, which the SDC chooses
+  # when it is read. Read before the parasitics, it chose another register than sign-off, and the
+  # budgets moved by about 10 ps (runs/r31), so it is read again on the extracted design.
+  read_sdc $sdc_files(func)
+  set_propagated_clock [all_clocks]
   puts "eco: before, [worst_slacks]"
 
   array set before {}
@@ -160,16 +165,22 @@ if {[info exists ::env(ECO_CHOOSE)]} {
   # With its size changes taken back, the resizer leaves paths between registers open (r16:
   # rl_data[122]_reg at -1.2 ps). Each cell of such a path goes to SLVT while that gains setup and
   # keeps the hold through the cell. Port paths are left to the hold step, which reads their budgets
-  # as sign-off does.
+  # as sign-off does. A path from an input port through logic is no port path (port_hold.tcl), and
+  # is repaired here: cfg_flush reaches flush_reg through an AND gate, and missed setup by 10.7 ps
+  # at SS in sign-off's run on r31 while neither step looked at it.
   if {$eco_swaps} {
+    set port_path_pins {}
+    foreach path [port_paths $block] {
+      lappend port_path_pins [string map {\\ {}} [lindex $path 0]/[lindex $path 1]]
+    }
     set open_ends {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                         -slack_max $eco_margin] {
       set start [get_property $path_end startpoint]
       set end [get_property $path_end endpoint]
-      if {![$start is_top_level_port] && ![$end is_top_level_port]} {
-        lappend open_ends [get_full_name $end]
-      }
+      if {[$end is_top_level_port]} continue
+      if {[$start is_top_level_port] && [string map {\\ {}} [get_full_name $end]] in $port_path_pins} continue
+      lappend open_ends [get_full_name $end]
     }
     foreach end $open_ends {
       set cells {}
@@ -193,6 +204,26 @@ if {[info exists ::env(ECO_CHOOSE)]} {
         replace_cell [get_cells $inst] $fast
         if {[pin_slack $end max] <= $setup || [pin_slack $outputs min] < min($hold, $eco_margin)} {
           replace_cell [get_cells $inst] $cell
+        }
+      }
+      # The register at the end of a path from a port takes a faster flavour too, for its setup time,
+      # where that keeps the hold at its data pin and the setup and hold of the paths that it starts.
+      if {[pin_slack $end max] < $eco_margin} {
+        set flop [get_cells -of_objects [get_pins $end]]
+        set cell [get_property $flop ref_name]
+        set outputs [get_pins -of_objects $flop -filter "direction == output"]
+        foreach tag {L SL} {
+          set fast [flavour $cell $tag]
+          if {$fast eq $cell || [pin_slack $end max] >= $eco_margin} continue
+          set flop_slacks [list [pin_slack $end max] [pin_slack $end min] [pins_slack $outputs max] [pins_slack $outputs min]]
+          set current [get_property $flop ref_name]
+          replace_cell $flop $fast
+          lassign $flop_slacks setup hold out_setup out_hold
+          if {[pin_slack $end max] <= $setup || [pin_slack $end min] < min($hold, $eco_margin)
+              || [pins_slack $outputs max] < min($out_setup, $eco_margin)
+              || [pins_slack $outputs min] < min($out_hold, $eco_margin)} {
+            replace_cell $flop $current
+          }
         }
       }
       puts [format "eco: %s, setup slack %.1f ps" $end [pin_slack $end max]]
