@@ -33,15 +33,15 @@ rob_partition,bench_cycles,7280
 rob_partition,bench_ingress_rate,1
 rob_partition,bench_window_end_ns,5620.3
 rob_partition,bench_window_start_ns,2204.3
-rob_partition,cell_area_um2,8772.47
+rob_partition,cell_area_um2,8759.8
 rob_partition,core_area_um2,18270.5
 rob_partition,die_area_um2,19530.2
 rob_partition,excepted_endpoints,4
 rob_partition,exceptions,6
-rob_partition,hold_slack_ns,0.005571
+rob_partition,hold_slack_ns,0.003336
 rob_partition,period_ns,0.8333
-rob_partition,power_mw,45.1652
-rob_partition,setup_slack_ns,-0.011776
+rob_partition,power_mw,45.0949
+rob_partition,setup_slack_ns,0.000492
 rob_partition,synth_cells,47305
 rob_partition,timed_endpoints,37254
-rob_partition,wire_length_um,337968
+rob_partition,wire_length_um,337440
