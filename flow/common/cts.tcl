@@ -32,6 +32,13 @@ read_sdc $sdc_files(func)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock delays that a level chooses against the built tree
+if {[llength [info procs partition_clock_delays]]} {
+  partition_clock_delays
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # timing repair
 # Hold repair may not take back what setup repair gained, so the port flops,
 # which need both, keep their setup.
