@@ -56,46 +56,52 @@ set_thread_count 7
 set hold_buffer_percent 5
 
 # partition clock delay
-# The tree builder balances the registers behind the clock gates against the latest partition pin
-# with its view's longest internal clock path, so every partition's outputs reach top registers
-# that are clocked later than their own launch: after the tree of r31 (views of r29, global route)
+# The partitions' outputs reach top registers that the tree clocks later than the partitions launch
+# them, behind chains of up to 16 delay buffers: after the tree of r30 (views of r29, global route)
 # the partitions' output paths missed hold by 40 to 128 ps over 2,896 endpoints with 130 to 490 ps
 # of setup to spare, while their input paths missed hold by at most 17 ps. A delay at a partition's
-# clock pin moves both sides the other way. Each partition takes the delay that makes the worst hold
-# of its outputs and of its inputs equal, less what keeps setup_margin on its outputs' setup; it is
-# built from clock buffers in front of the pin, and hold repair then mends both sides together.
+# clock pin moves both sides the other way. Clock buffers go in front of each partition's pin, one at
+# a time, while the worst hold of its outputs is below that of its inputs and its outputs keep
+# setup_margin, so that hold repair then mends both sides together. A first trial chose the delay
+# from the slacks and measured it at FF, where the worst hold is partly at SS, whose buffers are
+# twice as slow: at the global route every partition's inputs then held worst (-29 to -133 ps) and
+# its outputs had 16 to 83 ps to spare.
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_limit 16
+proc partition_boundary {name} {
+  set clock_pin [get_pins $name/clk]
+  set out_hold INF
+  set out_setup INF
+  foreach pin [get_pins $name/* -filter "direction == output"] {
+    set out_hold [expr {min($out_hold, [get_property $pin slack_min])}]
+    set out_setup [expr {min($out_setup, [get_property $pin slack_max])}]
+  }
+  set in_hold INF
+  foreach pin [get_pins $name/* -filter "direction == input"] {
+    if {$pin eq $clock_pin} continue
+    set in_hold [expr {min($in_hold, [get_property $pin slack_min])}]
+  }
+  return [list $out_hold $in_hold $out_setup]
+}
 proc partition_clock_delays {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set clock_pin [get_pins $name/clk]
-    set out_hold INF
-    set out_setup INF
-    foreach pin [get_pins $name/* -filter "direction == output"] {
-      set out_hold [expr {min($out_hold, [get_property $pin slack_min])}]
-      set out_setup [expr {min($out_setup, [get_property $pin slack_max])}]
-    }
-    set in_hold INF
-    foreach pin [get_pins $name/* -filter "direction == input"] {
-      if {$pin eq $clock_pin} continue
-      set in_hold [expr {min($in_hold, [get_property $pin slack_min])}]
-    }
-    set wanted [expr {min(($in_hold - $out_hold) / 2.0, $out_setup - $::setup_margin)}]
+    regsub -all {[^A-Za-z0-9]} $name _ tag
+    lassign [partition_boundary $name] out_hold in_hold out_setup
+    set before [format "output hold %.1f ps, input hold %.1f ps, output setup %.1f ps" $out_hold $in_hold $out_setup]
     set start [get_property $clock_pin arrival_min_rise]
-    set added 0.0
     set count 0
-    while {$added < $wanted && $count < $::partition_clock_limit} {
-      regsub -all {[^A-Za-z0-9]} $name _ tag
+    while {$out_hold < $in_hold && $out_setup > $::setup_margin && $count < $::partition_clock_limit} {
       insert_buffer -buffer_cell $::partition_clock_buffer -load_pins $clock_pin \
         -buffer_name partition_clock_${tag}_${count}_ -net_name partition_clock_${tag}_${count}_net_
       incr count
-      set added [expr {[get_property $clock_pin arrival_min_rise] - $start}]
+      lassign [partition_boundary $name] out_hold in_hold out_setup
     }
-    puts [format "partition clock: %s, output hold %.1f ps, input hold %.1f ps, output setup %.1f ps; %d buffers, %.1f ps added (wanted %.1f ps)" \
-      $name $out_hold $in_hold $out_setup $count $added $wanted]
+    puts [format "partition clock: %s, %s; %d buffers, %.1f ps added at FF; output hold %.1f ps, input hold %.1f ps, output setup %.1f ps" \
+      $name $before $count [expr {[get_property $clock_pin arrival_min_rise] - $start}] $out_hold $in_hold $out_setup]
   }
 }
 
