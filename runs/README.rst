@@ -119,6 +119,16 @@ partition, port registers  detailed route                                     0 
 partition, port registers  sign-off, whole  -11.8         -0.018                                    r29
 top, on the views of r29   placement        -116.1        -15.22    -30.8                51,287     r30
 top, on the views of r29   clock tree       -278.8        -40.62    -130.1               58,208     r30
+top, on the views of r29   global route     -297.7        -85.51    -235.1    2,880      58,678     r30
+top, on the views of r29   routed, ECO      -327.1        -86.61    -238.0    15,320 DRC 58,678     r30
+partition, read clock leaf clock tree       -0.8          -0.001    +2.8                 64,742     r31
+partition, read clock leaf global route     -18.4         -0.37     -8.4      0          66,374     r31
+partition, read clock leaf detailed route                                     0 DRC                 r31
+partition, read clock leaf sign-off, whole  +0.5          0         +3.3                            r31
+top, partition clock delay clock tree       -278.8        -37.26    -130.1               58,253     r32
+top, partition clock delay global route     -299.6        -61.32    -270.1    2,496      58,735     r32
+top, delay by hold balance clock tree       -278.8        -37.44    -130.1               58,240     r33
+top, delay by hold balance global route     -322.1        -69.84    -247.3    2,618      58,732     r33
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from
@@ -155,4 +165,6 @@ the placed database), or the detailed router's final marker count (DRC).
 * r27: make signoff from a clean checkout, with the bump list of the present die (``r27_make_signoff.rst``)
 * r28: the partition of the engine mend, with clock cells off the rail ends and its status register at the pin (``r28_partition_engine_mend.rst``)
 * r29: the partition with every port register at its pin (``r29_partition_port_registers.rst``)
-* r30: the top on the views of r29, to its clock tree (``r30_top_on_r29.rst``)
+* r30: the top on the views of r29, to GDS (``r30_top_on_r29.rst``)
+* r31: the partition with the register file's read clock on its own leaf, signed off (``r31_partition_read_clock.rst``)
+* r32 and r33: a delay at each partition's clock pin at the top (``r32_top_partition_clock_delay.rst``)

@@ -1,0 +1,92 @@
+r32 and r33: a delay at each partition's clock pin at the top
+=============================================================
+
+Why
+---
+
+In r30 (the top on the views of r29) the partitions' output paths, into the
+row merges' buffers, held most of the top's hold misses at the global route
+(2,896 of 3,843 endpoints, by up to 128 ps) with 130 to 490 ps of setup to
+spare, while their input paths missed hold by at most 17 ps. The registers of
+the top that capture the partitions' outputs are clocked behind chains of up
+to 16 delay buffers that the tree builder adds, later than the partitions
+launch them. The tree stage's hold repair stops at its limit of 5% more cells
+in every run, so what it leaves reaches sign-off. A delay in front of a
+partition's clock pin moves the hold of its outputs up and that of its inputs
+down by the same amount, and the inputs are fewer endpoints, each without the
+fanout into eight buffer entries that an output has.
+
+Changes
+-------
+
+* ``a8a6de6`` (r32): after the tree and before repair, each partition takes
+  BUFx4 buffers in front of its clock pin until the delay added at FF
+  reaches half the difference between the worst hold of its inputs and of
+  its outputs, less what keeps the setup margin on its outputs.
+* ``771dd81`` (r33): buffers are added one at a time while the worst hold of
+  the partition's outputs is below that of its inputs and its outputs keep
+  the setup margin. In r32 the delay was measured at FF, while the worst
+  hold is partly at SS, where the buffers are about twice as slow.
+
+Both start from the placed top of r30 (the top RTL of ``5bf4ad8``, the views
+of r29), at seven threads, and run the tree stage and the global route by
+hand with the flow's stage scripts; r33 then goes on to GDS the same way.
+
+Tree stage
+----------
+
+=========== ============================================ ============================
+Run         Delays (buffers, ps added at FF)             After repair
+=========== ============================================ ============================
+r30         none                                         -278.8 ps; hold misses on
+                                                         2,297 endpoints, 74.2 ns
+r32         3 to 8 buffers a partition, 32.8 to          -278.8 ps; 1,015 endpoints,
+            109.9 ps                                     38.8 ns
+r33         2 to 6 buffers, 19.2 to 83.3 ps              -278.8 ps; 818 endpoints,
+                                                         36.4 ns
+=========== ============================================ ============================
+
+The stage's hold repair stops at its limit of 5% more cells in all three
+(2,775 to 2,777 buffers). The hold counts are from a scratch script (not
+kept) that timed each saved database with placement estimates and sorted the
+misses by where they start and end; in r30 the partitions' outputs held
+1,281 of them (27.9 ns), in r32 none and in r33 18. Most of what is left in
+r33 lies between top registers (621 endpoints, 21.3 ns, worst -130.0 ps, the
+same as in r30) and on input ports (131 endpoints, 15.0 ns).
+
+Global route
+------------
+
+=========== ========== ========== ========== =====================================
+Run         Overflow   Setup      Hold       Hold misses (scratch script)
+=========== ========== ========== ========== =====================================
+r30         2,880      -297.7 ps  -235.1 ps  3,843 endpoints, 94.3 ns, worst
+                                             -154.3 ps
+r32         2,496      -299.6 ps  -270.1 ps  2,030 endpoints, 59.1 ns, worst
+                                             -132.7 ps (partitions' inputs -29
+                                             to -133 ps, outputs +16 to +83 ps)
+r33         2,618      -322.1 ps  -247.3 ps  1,974 endpoints, 49.7 ns, worst
+                                             -92.1 ps
+=========== ========== ========== ========== =====================================
+
+Setup and hold are the stages' own worst slacks. The scratch script timed
+the saved routes again from their guides, with estimates that differ from
+the stage's own by up to 150 ps on hold: by its counts and totals both
+trials halve the hold misses, while the stages' own worst hold is 12 to
+35 ps worse than in r30. Which of the two holds after the detailed route is
+for the extracted database to show. The worst setup path of r33 at the
+global route, into partition 3's ``ar_data[85]``, loses 614 ps on one wire
+(1.84 ns of slew) that detours round full tiles; in r30 the worst was an
+input port path.
+
+Detailed route and later stages (r33)
+-------------------------------------
+
+The first detailed route of r33 was killed by the kernel for memory after
+40 minutes (25.3 GB, 33,261 markers at 80% of its first pass), while the
+partition's whole sign-off run of r31 and its scan shift simulation ran
+beside it. It was started again from the saved global route, with the views
+and GDS of r31's partition in place of r29's for the later stages; the
+outlines and pins of the two partitions are the same (their LEFs differ only
+in the obstruction rectangles).
+

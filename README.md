@@ -65,11 +65,19 @@ PASS`, setup +2.2 ps at SS, hold +1.0 ps at FF), and the top built on it
 open items are listed below and in `signoff/pending`.
 ## Targets and results
 
-Figures are from the runs recorded in `runs/`. Those of r28 come from the
+Figures are from the runs recorded in `runs/`. Those of r31 come from the
+partition RTL of `2e963dc` with the flow of `1fe8901` to its hold buffer
+stage and of `ba01b64` for its ECO, final and view stages, judged whole by
+`signoff run --record` with the configuration and bench of `7a90c1e`. Those of r32 and r33 come from the placed top
+of r30 (top RTL `5bf4ad8`, views of r29) with the flows of `0d1267e` (r32,
+to its global route) and `113d200` (r33), each stage run by hand with the
+flow's stage scripts; r33's stages from the detailed route on read the views
+and GDS of r31. Those of r30 come from `c016639` to the tree stage and from
+`b684e2f` from the global route on. Those of r28 come from the
 partition RTL of `2e963dc` with the flow of `a7c4e45`, judged whole by
 `signoff run --record` with the configuration and bench of `aed0384`;
 those of r29 from the same RTL with the flow of `4446454`, judged by the
-same configuration and bench. Those of r30 come from `c016639`, the top on r29's views. Those of r27 come from
+same configuration and bench. Those of r27 come from
 `make -k -j3 signoff` on a clean clone of `4aaeeeb` (RTL, bench, flow and
 configuration of that commit). Those of r26 come from the
 partition RTL of `4728459` with the flow of `3afc59e` to the hold buffer
@@ -122,18 +130,18 @@ is an estimate.
 | one arrival and one release per partition per cycle | 1.0 | 1.0 arrivals in the burst window, 0.945 over the whole burst run | bench `+test=burst` |
 | partition setup at placement | WNS within 5% of 833 ps | +7.4 ps on the present RTL (r28, r29); -18.6 ps on the RTL of `4728459` (r26); -18.3 ps on the RTL of `f542464` (r25); -14.4 ps on the RTL of `f167bc5` (r24); -13.5 ps before the due-read change (r22); -0.3 ps on the earlier RTL (r09) | runs/r25, r24, r22, r09 |
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
-| partition setup and hold, routed and extracted | 0 at SS and FF | not met on the present RTL: setup -27.3 ps at SS on 9 input endpoints, hold met, in the whole run of r28, and -11.8 ps at SS on 3 register file reads with every port path met in that of r29; on the RTL of `4728459` setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26, and the same in `make signoff` (r27); on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r19; r18, r16) |
-| top setup and hold after the clock tree | 0 at SS and FF | setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r10, r13, r17 |
+| partition setup and hold, routed and extracted | 0 at SS and FF | met on the present RTL: setup +0.5 ps at SS (`rl_credit`), +45.1 ps at FF, hold +3.3, +4.0 and +3.5 ps at SS, TT and FF in the whole run of r31 (`SIGNOFF PASS`); before it, setup -27.3 ps at SS on 9 input endpoints in the whole run of r28, and -11.8 ps at SS on 3 register file reads with every port path met in that of r29; on the RTL of `4728459` setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26, and the same in `make signoff` (r27); on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r31, r19; r29, r28, r18, r16) |
+| top setup and hold after the clock tree | 0 at SS and FF | setup -278.8 ps, hold -130.1 ps on the views of r29, with or without the partition clock delays (r30, r32, r33); setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r30, r32, r10, r13, r17 |
 | top setup and hold, routed and extracted | 0 at SS and FF | sign-off's whole run on the last routed top (r27, `make signoff`, partition RTL of `4728459`): setup -299.1 ps at SS (1,122 endpoints), -36.1 ps at FF; hold -209.1 ps at SS (3,389 endpoints), -225.1 ps at FF (4,519); flat timing on r27: setup -470.0 ps and hold -209.1 ps at SS, -189.7 ps and -225.1 ps at FF (func); sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r27, r21, r20, r17, r12), flat timing (r27, r20, r12) |
 | partition size | about 24,000 instances | 47,305 synthesized cells as sign-off counts them in the whole runs of r28 and r29 (44,431 without buffers and ties); 47,144 in `make signoff` (r27); 47,151 at synthesis in the flow's report (r26); 47,432 on the RTL of `f542464` (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,882 synthesized cells and 47,098 placed as sign-off counts them (r27); 33,778 at synthesis, 50,621 placed (r09) | runs/r27, r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
-| SLVT share | at most 35% | 12.1% in the routed partition of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
+| SLVT share | at most 35% | 9.0% in the routed partition of r31, 12.1% in that of r19, 8.8% in the routed top of r17 | floorplan check (r19, r17) |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
-| routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r28, r29) and on that of `4728459` (r26) | runs/r26, r09, sign-off |
+| routing of the partition | no marker | 0 router markers, signals on M1 to M5; sign-off's routing, drc and lvs checks pass on the present RTL (r28, r29, r31) and on that of `4728459` (r26) | runs/r26, r09, sign-off |
 | RTL coverage | 90% of lines and branches | pass (`signoff run --only coverage`) | make ci |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `2e963dc` with the bench of `4446454` (CI run), and on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 27 of 30, 20 of 20 with the top's other eleven runs as an extra bench in the whole run of r28 (the bench of `aed0384`; 24 of 30 in the whole run of r26; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
-| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.361%, VSS 0.318% in the whole runs of r28 and r29, with the clock cells off the rail ends; VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.50%, VDD_SW 1.62%, VSS 1.70% on the present die and bump list (sign-off's whole run on the routed top of r27); VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r27, r21, r20, r17, r12), runs/r11, r14 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `2e963dc` with the bench of `4446454` (CI run), and on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 27 of 30, 20 of 20 with the top's other eleven runs as an extra bench in the whole runs of r28 and r31 (the bench of `aed0384`; 24 of 30 in the whole run of r26; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
+| static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.361%, VSS 0.322% in the whole run of r31, and VSS 0.318% in those of r28 and r29, with the clock cells off the rail ends; VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.50%, VDD_SW 1.62%, VSS 1.70% on the present die and bump list (sign-off's whole run on the routed top of r27); VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r27, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
 | top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run); on the present RTL, 2,032 overflow after the tree, 15,548 markers after two passes, 14,058 checker violations (32 of 36 items), drc 18 of 21 items, lvs 356 shorts (r27, whole run) | runs/r10, r12, r13, r15, r17, r20, r21, r27 |
 
@@ -210,8 +218,16 @@ Closed:
   signed off: its whole run on the routed partition of r19 (recorded in
   `runs/signoff.csv`) ended `SIGNOFF PASS` with all 27 applicable checks
   passing (18 minutes), static drop 0.36% against its 0.6% share, power
-  45.2 mW, 12.1% SLVT. The partition of the present RTL was routed and
-  judged whole in r28 and r29 (see the first paragraph and Open).
+  45.2 mW, 12.1% SLVT. The partition of the present RTL (`2e963dc`) is
+  signed off again: the whole run with `--record` on the routed partition
+  of r31 ends `SIGNOFF PASS` with all 27 applicable checks passing (setup
+  +0.5 ps at SS, hold +3.3 ps, no pin over the slew limit, VDD 0.361% and
+  VSS 0.322%, mutants 27 of 30 and 20 of 20, 45.1 mW), and its scan shift
+  simulation and the floorplan check on its routed database pass (9.0%
+  SLVT). The register file's read clock has a leaf of its own, the route
+  stage repairs slew again after its hold repair, and the ECO reads the port
+  budgets on the extracted design and repairs paths from ports through
+  logic (runs/r31). Its figures are in `runs/signoff.csv`.
 - The top runs from RTL to GDS (runs/r12): the routed top of r10 went
   through the ECO and final stages (131,726 fill cells) to a 195 MB GDS, and
   the floorplan and scan check passes on both routed databases. Its whole
@@ -243,12 +259,13 @@ Closed:
   the scan shift simulation passed through all 19 chains of the routed top
   netlist, with the clamps closed while test_mode is low.
 - `.ci/run` (`make -j5 ci`) passes with an empty home directory on a clean
-  checkout: 19 minutes on `4446454` and 20 minutes on `aed0384` beside the
+  checkout: 22 minutes on `113d200` beside the top's detailed route (the top's
+  mutants in 1,073 s), 19 minutes on `4446454` and 20 minutes on `aed0384` beside the
   partition's layout, 16 minutes on `4aaeeeb` beside the partition's global route
   (the top's mutants in 912 s), about 20 minutes on `4dfc940` (the top's
   mutants 26 of 30 and 19 of 20 in 936 s), 24 minutes on `3afc59e` beside
   the partition's detailed route, 40.0 minutes on `3792bd2` beside three
-  layout runs. The commits after `4446454` change the README, the run
+  layout runs. The commits after `113d200` change the README, the run
   records, `runs/signoff.csv` and `signoff/pending` only.
 - The UPF is read by the top's flow. Its domains drive the supply
   connections in the grid stage, and the nets from the outputs of
@@ -288,23 +305,17 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`, with its figure):
 
-- The partition of the present RTL is not signed off (runs/r29). Its
-  whole run fails slack by 11.8 ps at SS on three endpoints, all reads of
-  the register file into the window stage: the register file and a table
-  way hang on one macro clock leaf (BUFx12 in SLVT, 84.5 fF, 94 ps of
-  slew), which clocks the register file 56 ps after the capturing
-  register, and the read itself takes 240 ps. It fails electrical on five
-  pins over the slew limit at SS (worst 407 ps against 320 ps), on nets
-  that hold buffers of the route stage drive, since that stage's hold
-  repair comes after its slew repair. Rows `rob_partition:slack` and
-  `rob_partition:electrical` carry these. Three layouts have now missed
-  partition slack, each for its own cause: r26 on the RTL of `4728459`
-  (-1.3 ps on `cfg_flush`, -3.3 ps on `st_init_done`), r28 (-27.3 ps on
-  inputs whose registers lay 55 um from their pins, three of them slowed
-  by hold buffers chosen for setup) and r29. The partition's scan shift
-  simulation and the floorplan check pass on r29 (9.5% SLVT). The route
-  stage's hold repair on the global route took 50 minutes in r29 (37 in
-  r28): the macros' 50 ps hold time asks delay of every address and write
+- The partition's sign-off (r31) holds 0.5 ps of setup at SS, on
+  `rl_credit`, and 3.3 ps of hold: the port budgets count from the register
+  nearest the mean clock arrival, which a new route or a clock leaf swap can
+  move by several ps. The flow's own reports after the ECO's choosing
+  session (the ECO's second session and the final stage) read the SDC before
+  their parasitics, so their port budgets count from another register than
+  sign-off's: they read -2.2 ps on r31 where sign-off passes. Partition
+  slack was missed by three layouts before r31 (r26 on the RTL of
+  `4728459`, r28 and r29), each for its own cause (runs/r29). The route
+  stage's hold repair on the global route took 39 minutes in r31 (50 in
+  r29): the macros' 50 ps hold time asks delay of every address and write
   data path behind the late macro leaves.
 - The last finished top (runs/r27, `make -k signoff` from a clean
   checkout of `4aaeeeb`, on the views of the routed partition of RTL
@@ -334,7 +345,7 @@ Open (each miss has a row in `signoff/pending`, with its figure):
 - The partition's hold buffer stage routes the whole partition again in
   detail when any port path takes a buffer (111 minutes in r19, 40 in
   r28); with no buffer it keeps the first route (`5424aa8`), as it did in
-  r26 and r29. Since `4446454` it chooses a buffer only where no choice
+  r26, r29 and r31. Since `4446454` it chooses a buffer only where no choice
   without one meets the path's hold.
 - The mended skip and re-base logic lengthens paths from the window
   stage's pointer register: a synthesis netlist with ideal wires read 955
