@@ -50,3 +50,7 @@ minutes, to leave memory for the detailed route of r33; no sign-off figure
 of this top was taken.
 
 .. image:: img/pollux_rob_r30_6_cts.png
+
+The routed top, after the final stage:
+
+.. image:: img/pollux_rob_r30_9_final.png

@@ -143,7 +143,7 @@ is an estimate.
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 on the RTL of `2e963dc` with the bench of `4446454` (CI run), and on the RTL of `4728459` with the bench of `dfabb64` (25 of 30 before its `entry_expiry` phase; survivors listed below); partition: 27 of 30, 20 of 20 with the top's other eleven runs as an extra bench in the whole runs of r28 and r31 (the bench of `aed0384`; 24 of 30 in the whole run of r26; 26 of 30, 18 of 20 on earlier RTL), 14 of 30 and 8 of 20 with its own workload run alone, which is what binds at a release (earlier RTL, r08) | `signoff run --only mutants`, whole run (r26) |
 | static IR drop | 3% at 1.25 x workload power (0.6% share in the partition, 1.8% at the top) | partition: VDD 0.361%, VSS 0.322% in the whole run of r31, and VSS 0.318% in those of r28 and r29, with the clock cells off the rail ends; VSS 0.612% against its 0.6% share at a clock buffer at the foot of a macro channel in the whole run of r26; VDD 0.36%, VSS 0.27% in the sign-off of r16 and 0.36% at worst in that of r19, within the 0.6% share (VSS was 1.36% on r09's partition, from via stacks left out at the macro grid's halo edge, r11); top: VDD 1.50%, VDD_SW 1.62%, VSS 1.70% on the present die and bump list (sign-off's whole run on the routed top of r27); VDD 1.63%, VDD_SW 1.47%, VSS 1.78% with VSS straps in the VDD_SW slot (sign-off's whole run on the routed top of r21); VDD 1.64%, VDD_SW 1.46%, VSS 1.98% on the grid of r14 (sign-off's whole runs on the routed tops of r20 and r17; a study had estimated 1.61%, 1.43% and 1.97%), VDD 4.67%, VDD_SW 5.43%, VSS 4.05% on the earlier grid (r12) | sign-off (r16, r27, r21, r20, r17, r12), runs/r11, r14 |
 | partition and top against their RTL | every register's next state | partition: passes in the whole runs of r16 and r19 (6 of 6 items), after failing inside the loaded whole run of r10 (1,721 of 8,798) and passing alone on r09's database; top: rtl and equiv pass (r12) | sign-off `rtl`, `equiv` |
-| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run); on the present RTL, 2,032 overflow after the tree, 15,548 markers after two passes, 14,058 checker violations (32 of 36 items), drc 18 of 21 items, lvs 356 shorts (r27, whole run) | runs/r10, r12, r13, r15, r17, r20, r21, r27 |
+| top routing, DRC, LVS | clean | not clean: the detailed route stopped after two passes with 14,188 markers on a global route with 6,779 overflow (r10); sign-off fails 37 of 41 routing rule items and 22 of 25 DRC rule items and finds 409 shorts (r12); the global route of r13 ends at 8,334 overflow; on the new grid the placed top's global route ends at 53,305, and at 9,211 with the centre row merge held in its trunk, both before the tree; after the tree on the routed partition's views, 61,185 (r15); with the final and south row merges in the top block area, 1,131 before the tree and 7,369 after it, and 22,636 markers after two passes of the detailed route; sign-off's checker finds 21,544 violations (36 of 40 rule items) and 6,427 traced shorts, drc 22 of 25 rule items (8,795 markers judged), lvs 473 shorts (r17, whole run); on the views of r19, 6,334 overflow after the tree, 22,240 markers after two passes, 20,962 checker violations (37 of 41 items), drc 21 of 24 items, lvs 492 shorts (r20, whole run); with the ingress's lanes along the west margin, 3,386 overflow, 14,875 markers, 13,806 checker violations (32 of 36 items), lvs 318 shorts (r21, whole run); on the present RTL, 2,032 overflow after the tree, 15,548 markers after two passes, 14,058 checker violations (32 of 36 items), drc 18 of 21 items, lvs 356 shorts (r27, whole run); on the views of the partition of the engine mend, 2,880 overflow after the tree and 15,320 markers after two passes (r30, not judged by sign-off) | runs/r10, r12, r13, r15, r17, r20, r21, r27, r30 |
 
 ## Status
 
@@ -317,7 +317,20 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   stage's hold repair on the global route took 39 minutes in r31 (50 in
   r29): the macros' 50 ps hold time asks delay of every address and write
   data path behind the late macro leaves.
-- The last finished top (runs/r27, `make -k signoff` from a clean
+- The top has not been judged by sign-off on a partition of the present
+  RTL. r30 laid it out on the views of r29 to GDS (`make top-final`): 2,880
+  overflow after the tree (r27: 2,032), 15,320 markers after the detailed
+  route's two passes (r27: 15,548), and -327.1 ps with hold -238.0 ps in
+  the flow's report after the ECO stage (r27: -299.1 ps and -223.9 ps); its
+  whole sign-off run was stopped after 10 minutes to leave memory to r33.
+  r32 and r33 put a delay in front of each partition's clock pin after the
+  tree, since the partitions' output paths held most of the top's hold
+  misses with hundreds of ps of setup to spare: by a scratch script's count
+  on the saved global routes the hold misses fell from 3,843 endpoints
+  (94.3 ns) to 1,974 (49.7 ns) in r33, while the stages' own worst hold
+  read 12 to 35 ps worse than in r30 (runs/r32). r33 was routed in detail
+  on r31's partition (see runs/r32 for what it reached).
+- The last top judged by sign-off (runs/r27, `make -k signoff` from a clean
   checkout of `4aaeeeb`, on the views of the routed partition of RTL
   `4728459`, before the engine mend) repeats the
   figures of r26 to its global route (placement -89.0 ps, tree -252.2 ps,
