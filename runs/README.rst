@@ -129,6 +129,8 @@ top, partition clock delay clock tree       -278.8        -37.26    -130.1      
 top, partition clock delay global route     -299.6        -61.32    -270.1    2,496      58,735     r32
 top, delay by hold balance clock tree       -278.8        -37.44    -130.1               58,240     r33
 top, delay by hold balance global route     -322.1        -69.84    -247.3    2,618      58,732     r33
+top, delay by hold balance routed, ECO      -362.7        -75.06    -234.4    14,221 DRC 58,732     r33
+top, delay by hold balance sign-off, slack  -362.7        -68.37    -234.4                          r33
 ========================== ================ ============= ========= ========= ========== ========== ============
 
 The overflow column gives the share of routing tiles over capacity (GP, from

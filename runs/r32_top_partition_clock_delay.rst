@@ -90,3 +90,53 @@ and GDS of r31's partition in place of r29's for the later stages; the
 outlines and pins of the two partitions are the same (their LEFs differ only
 in the obstruction rectangles).
 
+=================== ============================================== ==========
+Stage               Result                                         Time
+=================== ============================================== ==========
+detailed route      54,174 markers after the first pass, 14,221    93 min,
+                    after the second (r30: 54,535 and 15,320;      27.5 GB
+                    r21: 14,875)
+hold buffer, ECO,   no hold buffers, no swaps; -362.7 ps (TNS      5 min
+final, GDS          -75.1 ns), hold -234.4 ps in the flow's
+                    report (r30: -327.1 ps, -86.6 ns, -238.0 ps);
+                    196,245 instances
+=================== ============================================== ==========
+
+The floorplan check on the routed database passes, its ``switched_rails``
+item included.
+
+.. image:: img/pollux_rob_r33_9_final.png
+
+Sign-off (r33)
+--------------
+
+``signoff run signoff/pollux_rob.toml -j 6 --only slack,clocks,electrical``
+on the routed top, with r31's views (8 minutes). A second run of routing,
+lvs, power, ir and levels, a run of drc, the scan shift and ``VDD_SW``-off
+simulations and the flat timing of the other modes were started beside it;
+what had finished when the working window closed is in the README.
+
+=========== ==================================================== ===========================
+Check       r33                                                  r27 / r21
+=========== ==================================================== ===========================
+setup       -362.7 ps at SS on 689 endpoints (68.4 ns in all),    -299.1 ps on 1,122
+            -90.7 ps at FF; output setup -158.3 ps on 130 of      (70.2 ns) / -289.1 ps
+            204 ports
+hold        -234.4 ps at SS on 1,194 endpoints (35.5 ns),         -209.1 ps on 3,389,
+            -232.2 ps at FF on 2,886 (110.9 ns); shift met        -225.1 ps on 4,519 /
+                                                                  -108.0, -107.9 ps
+port skew   105.3 ps at SS (137 of 295 port registers over)      85.7 ps / 68.0 ps
+clock slew  140.4 ps at TT on 9 pins                             202.9 ps on 2 / 79.6 ps
+electrical  733 pins over the slew limit at SS (worst 3.72 ns)   555 (4.50 ns) / 607
+=========== ==================================================== ===========================
+
+The hold misses fell to a third at SS and by a third at FF against r27,
+whose partition had no delays (how many still start or end at a partition
+was not counted); the worst hold lies inside the top, between the south row merge's buffer entries
+and its output register (``u_row_south.g_port[0].u_rl_buffer`` to
+``row_rl_data``). The worst figures are worse than r27's and far from r21's: the worst setup
+path starts at the reset block's ``partition_rst_n[7]`` register, and the
+port skew and slew misses grew. Flat timing across both netlists on r33
+(func at SS): setup -433.7 ps, hold -234.4 ps (r27: -470.0 ps and
+-209.1 ps).
+
