@@ -132,7 +132,7 @@ is an estimate.
 | top setup at placement | WNS within 5% of 833 ps (-41.7 ps) | -40.3 ps on the views of the placed partition (r09); -80.7 ps on the routed partition's views, whose outputs carry the partition's clock latency (r10); -28.7 ps with a clamp register at each clamp and the chains stitched by clock branch (r13); -89.1 ps with the merges in the top block area, on the views of r16 (r17) | runs/r09, r10, r13, r17 |
 | partition setup and hold, routed and extracted | 0 at SS and FF | met on the present RTL: setup +0.5 ps at SS (`rl_credit`), +45.1 ps at FF, hold +3.3, +4.0 and +3.5 ps at SS, TT and FF in the whole run of r31 (`SIGNOFF PASS`); before it, setup -27.3 ps at SS on 9 input endpoints in the whole run of r28, and -11.8 ps at SS on 3 register file reads with every port path met in that of r29; on the RTL of `4728459` setup -1.3 ps at SS (2 endpoints), output setup -3.3 ps (`st_init_done`), hold +1.5 ps in the whole run of r26, and the same in `make signoff` (r27); on the RTL of `e1dfc89` met: setup +2.2 ps at SS, hold +5.6, +2.5 and +1.0 ps at SS, TT and FF in the whole run of r19 (r18: hold -8.6 ps at FF on 26 input port endpoints; r16: setup -1.24 ps, hold -14.3 ps) | sign-off (r31, r19; r29, r28, r18, r16) |
 | top setup and hold after the clock tree | 0 at SS and FF | setup -278.8 ps, hold -130.1 ps on the views of r29, with or without the partition clock delays (r30, r32, r33); setup -203.8 ps, hold -167.1 ps after repair (r10); -124.8 ps (TNS -2.4 ns against -146.5 ns) and -73.1 ps with the clamp registers and the chains by branch (r13); -297.1 ps (TNS -26.9 ns) and -110.1 ps on the views of r16 (r17) | runs/r30, r32, r10, r13, r17 |
-| top setup and hold, routed and extracted | 0 at SS and FF | sign-off's slack check on the routed top of r33 (partition clock delays; the present RTL, r31's partition): setup -362.7 ps at SS (689 endpoints), -90.7 ps at FF; hold -234.4 ps at SS (1,194 endpoints), -232.2 ps at FF (2,886); flat timing on r33: setup -433.7 ps and hold -234.4 ps at SS (func); sign-off's whole run on the routed top of r27 (`make signoff`, partition RTL of `4728459`): setup -299.1 ps at SS (1,122 endpoints), -36.1 ps at FF; hold -209.1 ps at SS (3,389 endpoints), -225.1 ps at FF (4,519); flat timing on r27: setup -470.0 ps and hold -209.1 ps at SS, -189.7 ps and -225.1 ps at FF (func); sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r33, r27, r21, r20, r17, r12), flat timing (r33, r27, r20, r12) |
+| top setup and hold, routed and extracted | 0 at SS and FF | sign-off's slack check on the routed top of r33 (partition clock delays; the present RTL, r31's partition): setup -362.7 ps at SS (689 endpoints), -90.7 ps at FF; hold -234.4 ps at SS (1,194 endpoints), -232.2 ps at FF (2,886); flat timing on r33: setup -433.7 ps and hold -234.4 ps at SS (func and func_sw_off); sign-off's whole run on the routed top of r27 (`make signoff`, partition RTL of `4728459`): setup -299.1 ps at SS (1,122 endpoints), -36.1 ps at FF; hold -209.1 ps at SS (3,389 endpoints), -225.1 ps at FF (4,519); flat timing on r27: setup -470.0 ps and hold -209.1 ps at SS, -189.7 ps and -225.1 ps at FF (func); sign-off's whole run on the routed top of r21 (ingress lanes along the west margin): setup -289.1 ps at SS (781 endpoints), -89.5 ps at FF; hold -108.0 ps at SS, -107.9 ps at FF; whole run on the routed top of r20 (views of r19): setup -300.6 ps at SS (1,588 endpoints), -75.6 ps at FF; hold -203.7 ps at SS (577 endpoints), -181.9 ps at FF; flat timing on r20: setup -525.7 ps and hold -242.4 ps at SS, -238.0 ps and -181.9 ps at FF (func); whole run on the routed top of r17: setup -386.9 ps at SS (1,966 endpoints), -132.9 ps at FF; hold -260.2 ps at SS (1,712 endpoints), -271.6 ps at FF; whole run on the routed top of r10: setup -294.6 ps at SS (3,644 endpoints), -8.6 ps at FF, hold -216.8 ps at SS (10,062 endpoints); flat timing across both netlists (r12): setup -413.6 ps and hold -216.8 ps at SS, -111.1 ps and -189.4 ps at FF (func) | sign-off (r33, r27, r21, r20, r17, r12), flat timing (r33, r27, r20, r12) |
 | partition size | about 24,000 instances | 47,305 synthesized cells as sign-off counts them in the whole runs of r28 and r29 (44,431 without buffers and ties); 47,144 in `make signoff` (r27); 47,151 at synthesis in the flow's report (r26); 47,432 on the RTL of `f542464` (r25); 48,016 on the RTL of `f167bc5` (r24); 47,029 at synthesis, 53,058 placed (r22); the earlier RTL 46,466 at synthesis, 55,458 routed without fill (r08, r09) | runs/r25, r24, r22, r08, r09 |
 | top's own size | about 14,000 instances | 33,882 synthesized cells and 47,098 placed as sign-off counts them (r27); 33,778 at synthesis, 50,621 placed (r09) | runs/r27, r09 |
 | partition utilisation at RTL freeze | 53% | 52.3% placed on the outline of 99.36 um (r22); the earlier RTL 52.9% placed and 58.0% routed on that of 95.04 um (r09) | runs/r22, r09 |
@@ -336,13 +336,15 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   -209.1 and -225.1 ps on 3,389 and 4,519), shift met, port skew 105.3 ps,
   733 pins over the slew limit at SS; the worst hold lies between the south
   row merge's buffer entries and its output register. None of r21's figures
-  is reached. Flat timing on r33 reads setup -433.7 ps and hold -234.4 ps at
-  SS in func. Its floorplan check passes. Its routing, drc and lvs checks,
-  the IR drop with and without `VDD_SW`, the levels check, the other modes
-  of flat timing and its scan shift and `VDD_SW`-off simulations were
-  started beside it and had not finished when this was written; the rows
-  `pollux_rob:routing`, `drc`, `lvs`, `levels` and `flat_timing` keep the
-  figures of r27, and the slack, clocks and electrical rows hold r33's.
+  is reached in timing. Its lvs check finds 295 shorts (r21: 318, r27: 356)
+  and its power check passes. Flat timing on r33 reads setup -433.7 ps and
+  hold -234.4 ps at SS in func and func_sw_off. Its floorplan check passes,
+  and its scan shift simulation passes through all 19 chains. Its routing,
+  drc, ir and levels checks, the `VDD_SW`-off configuration and simulation
+  and flat timing at FF and in shift had not finished when this was written
+  (one flat timing run at FF was killed for memory); the rows
+  `pollux_rob:routing`, `drc` and `levels` keep the figures of r27, and the
+  slack, clocks, electrical and lvs rows hold r33's.
 - The last top judged by sign-off (runs/r27, `make -k signoff` from a clean
   checkout of `4aaeeeb`, on the views of the routed partition of RTL
   `4728459`, before the engine mend) repeats the
