@@ -138,11 +138,13 @@ and its output register (``u_row_south.g_port[0].u_rl_buffer`` to
 path starts at the reset block's ``partition_rst_n[7]`` register, and the
 port skew and slew misses grew. Flat timing across both netlists on r33
 (func and func_sw_off at SS): setup -433.7 ps, hold -234.4 ps (r27:
--470.0 ps and -209.1 ps); the run of func at FF was killed for memory.
+-470.0 ps and -209.1 ps); func_sw_off at FF -155.1 ps and -232.2 ps,
+shift at SS hold -169.5 ps; the run of func at FF was killed for memory.
 
 A second sign-off run (routing, lvs, power, ir, levels) beside it: lvs finds
-295 shorts (r27: 356, r21: 318), power passes (each partition counted at
-the 45.09 mW of its own run). The top's scan shift simulation (``make
+295 shorts (r27: 356, r21: 318), power and ir pass (each partition counted
+at the 45.09 mW of its own run). The four-state simulation with ``VDD_SW``
+off (``make sw-off-sim``) passes. The top's scan shift simulation (``make
 scan-sim-top`` with the final databases taken as made, 18 minutes) passes
 through all 19 chains, and the floorplan check passes.
 

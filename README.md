@@ -338,13 +338,15 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   row merge's buffer entries and its output register. None of r21's figures
   is reached in timing. Its lvs check finds 295 shorts (r21: 318, r27: 356)
   and its power check passes. Flat timing on r33 reads setup -433.7 ps and
-  hold -234.4 ps at SS in func and func_sw_off. Its floorplan check passes,
-  and its scan shift simulation passes through all 19 chains. Its routing,
-  drc, ir and levels checks, the `VDD_SW`-off configuration and simulation
-  and flat timing at FF and in shift had not finished when this was written
-  (one flat timing run at FF was killed for memory); the rows
-  `pollux_rob:routing`, `drc` and `levels` keep the figures of r27, and the
-  slack, clocks, electrical and lvs rows hold r33's.
+  hold -234.4 ps at SS in func and func_sw_off, -155.1 ps and -232.2 ps
+  at FF in func_sw_off, and hold -169.5 ps at SS in shift (func at FF was
+  killed for memory, shift at FF not finished). Its ir check passes with
+  every rail on, its floorplan check passes, its scan shift simulation
+  passes through all 19 chains, and the four-state simulation with
+  `VDD_SW` off passes. Its routing, drc and levels checks and the
+  `VDD_SW`-off IR configuration had not finished when this was written;
+  the rows `pollux_rob:routing`, `drc` and `levels` keep the figures of
+  r27, and the slack, clocks, electrical and lvs rows hold r33's.
 - The last top judged by sign-off (runs/r27, `make -k signoff` from a clean
   checkout of `4aaeeeb`, on the views of the routed partition of RTL
   `4728459`, before the engine mend) repeats the
