@@ -317,8 +317,8 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   stage's hold repair on the global route took 39 minutes in r31 (50 in
   r29): the macros' 50 ps hold time asks delay of every address and write
   data path behind the late macro leaves.
-- The top has not been judged by sign-off on a partition of the present
-  RTL. r30 laid it out on the views of r29 to GDS (`make top-final`): 2,880
+- The top has not been judged by a whole sign-off run on a partition of
+  the present RTL; r33 was judged by groups of checks (below). r30 laid it out on the views of r29 to GDS (`make top-final`): 2,880
   overflow after the tree (r27: 2,032), 15,320 markers after the detailed
   route's two passes (r27: 15,548), and -327.1 ps with hold -238.0 ps in
   the flow's report after the ECO stage (r27: -299.1 ps and -223.9 ps); its
