@@ -79,6 +79,11 @@ global route, into partition 3's ``ar_data[85]``, loses 614 ps on one wire
 (1.84 ns of slew) that detours round full tiles; in r30 the worst was an
 input port path.
 
+The global route of r32 (the first rule), whose inputs' hold misses led to
+the rule of r33:
+
+.. image:: img/pollux_rob_r32_7_route_global.png
+
 Detailed route and later stages (r33)
 -------------------------------------
 
