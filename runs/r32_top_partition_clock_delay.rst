@@ -147,7 +147,9 @@ port skew and slew misses grew. Flat timing across both netlists on r33
 shift at SS hold -169.5 ps; the run of func at FF was killed for memory.
 
 A second sign-off run (routing, lvs, power, ir, levels) beside it: lvs finds
-295 shorts (r27: 356, r21: 318), power and ir pass (each partition counted
+295 shorts (r27: 356, r21: 318), routing finds 12,971 violations in all 31
+of its rule items and 4,229 traced shorts (r27: 14,058; r21: 13,806), levels
+passes on r31's partition, power and ir pass (each partition counted
 at the 45.09 mW of its own run). The four-state simulation with ``VDD_SW``
 off (``make sw-off-sim``) passes. The top's scan shift simulation (``make
 scan-sim-top`` with the final databases taken as made, 18 minutes) passes

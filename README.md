@@ -343,10 +343,13 @@ Open (each miss has a row in `signoff/pending`, with its figure):
   killed for memory, shift at FF not finished). Its ir check passes with
   every rail on, its floorplan check passes, its scan shift simulation
   passes through all 19 chains, and the four-state simulation with
-  `VDD_SW` off passes. Its routing, drc and levels checks and the
-  `VDD_SW`-off IR configuration had not finished when this was written;
-  the rows `pollux_rob:routing`, `drc` and `levels` keep the figures of
-  r27, and the slack, clocks, electrical and lvs rows hold r33's.
+  `VDD_SW` off passes. Its routing check finds 12,971 violations, all 31
+  of its rule items failing, and 4,229 traced shorts (r21: 13,806; r27:
+  14,058). Its levels check passes on r31's signed-off partition, so the
+  row `pollux_rob:levels` is removed. Its drc check and the `VDD_SW`-off IR
+  configuration had not finished when this was written; the row
+  `pollux_rob:drc` keeps the figures of r27, and the slack, clocks,
+  electrical, routing and lvs rows hold r33's.
 - The last top judged by sign-off (runs/r27, `make -k signoff` from a clean
   checkout of `4aaeeeb`, on the views of the routed partition of RTL
   `4728459`, before the engine mend) repeats the
